@@ -150,7 +150,9 @@ Tap segment for set s, channel c
 Delay table, scale table
     The 64 values are collected and, once the whole packet has arrived, take effect together. While a capture
     runs, they wait and take effect when it ends. A table packet cut short (a bad header, ``ing_rst_n``, or
-    ``core_rst_n`` during the packet) has no effect.
+    ``core_rst_n`` during the packet) has no effect. Only one table of each kind can wait: a table packet that
+    starts while a complete one of its kind waits for the end of a capture discards the waiting one, whether or
+    not the new one completes.
 
 Capture length N
     The number of output steps of the next capture (0 to 65535). It takes effect at the next trigger that is
@@ -225,7 +227,9 @@ A = min(newest - start, 508) and d = newest - (t_min - 15), the trigger is accep
 Otherwise it is refused. Condition 5 asks that the oldest sample the capture needs, t_min - 15, is still in the
 ring with two sample times of margin, and that it is no more than one ring depth ahead of the writer. The state
 is read once, in one of the cycles between the first presentation and the handshake. A test that places a
-trigger on the edge of condition 5 must keep ``newest`` unchanged over those cycles.
+trigger on the edge of condition 5 must keep ``newest`` unchanged over those cycles. A window restart, or the
+output domain entering reset, after the state is read and up to the handshake refuses the trigger, so a capture
+never starts on a window or an output that changed under its decision.
 
 Capture
 -------
@@ -254,10 +258,12 @@ closes on the writer by 1 - 256/450 = 0.431 sample a step, so a capture whose yo
 Overwrite guard
 ~~~~~~~~~~~~~~~
 
-During step n the oldest live sample is t_min - 15 + n. A ring write of a sample s with s - (t_min - 15 + n) >= 512
-aborts the capture in the cycle of the write, before any later read. The write itself goes ahead, since the
-stream cannot wait. The capture ends with a trailer whose status is 1. Every word sent before the trailer is
-correct.
+During step n the oldest live sample is t_min - 15 + n. Every ring write is checked, words of partial frames
+included. A write of a sample s with s - (t_min - 15 + n) >= 512 aborts the capture in the cycle of the write,
+and every read request, read word and result still in flight is dropped, in all banks. The write itself goes
+ahead, since the stream cannot wait. The capture ends with a trailer whose status is 1. Every word sent before
+the trailer is correct. The guard and window restarts act until the capture's last read. If the guard and a
+restart fire on the same write, the status is 2.
 
 Window restart
 ~~~~~~~~~~~~~~
@@ -268,8 +274,10 @@ The valid window restarts, and is empty until its first frame is written whole, 
   backward step);
 - ``ing_rst_n`` is asserted.
 
-A restart aborts a running capture, which ends with a trailer whose status is 2. The first frame after a restart,
-or after ``core_rst_n``, sets ``start`` to its sample index.
+A restart aborts a running capture, which ends with a trailer whose status is 2. While the window is empty,
+every data frame that starts sets ``start`` to its sample index, so a frame that was cut short (by
+``core_rst_n``, which loses its first words) never opens the window. The parser itself never ends a frame early:
+it only loses lock at a header position.
 
 SEC-DED
 ~~~~~~~
@@ -384,7 +392,8 @@ Concurrent requests
 case                                           outcome
 =============================================  =====================================================================
 ring write and capture read on one bank        the write goes first; the read follows in a later cycle with no
-                                               effect on the output or its timing of a step
+                                               effect on the output or on the timing of a step, because the read
+                                               for a visit reaches its bank in the first cycle of the visit before
 write of the slot that a capture still needs   the guard aborts the capture before the slot is read (status 1)
 read of a sample not yet written               the visit waits until the sample's frame is written whole
 tap load into the set in use                   dropped whole and counted; the capture keeps its taps

@@ -34,8 +34,8 @@ clock_gate         any          wrapper of ``ICGx1_ASAP7_75t_L``, test enable on
 Resets
 ------
 
-``honfleur_drb`` synchronizes each reset port with a ``sync_2ff`` in its own domain (data input tied high, the
-port on the synchronous clear) and gives each unit an active-high synchronous reset: ``core_rst``, ``ing_rst``
+``honfleur_drb`` synchronizes each reset port with a ``sync_2ff`` in its own domain and gives each unit an
+active-high synchronous reset: ``core_rst``, ``ing_rst``
 and ``out_rst``. Because no scan flop has an asynchronous clear, ``sync_2ff`` takes the raw reset as data: its
 output is ``rst_n`` delayed by two cycles, and the unit resets are its inverse.
 
@@ -93,7 +93,9 @@ visit_sample       16     the channel's sample, {Y_Q, Y_I, X_Q, X_I}
 visit_output       1      the visit belongs to an output step (n >= 15)
 =================  =====  ==================================================================
 
-``rewind`` issues a visit of channel 0 only once ``tap_ready`` is high, and after that one visit every four cycles
+``tap_store`` passes tap words to ``fir`` as it reads them (``tap_valid``, ``tap_quarter``, ``tap_data``), into the
+back half of the filter's double-buffered tap register. ``rewind`` issues a visit of channel 0 only once
+``tap_ready`` is high, and after that one visit every four cycles
 at most; ``tap_store`` keeps the taps of the next channel ready within four cycles of each visit.
 
 =================  =====  ==================================================================

@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by working concrete cases through it.
+A second set of cases was taken later. Each row gives the failing case, its severity, the fix in the plan or the
+specification, and the bench run (``+test=NAME``), model or flow run that covers it. A row whose test or run does
+not exist yet says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A capture on tap set 2 runs while a packet reloads set 2. The stream cannot wait, so most tap words would be
+       lost and set 2 marked loaded with mixed taps.
+     - serious
+     - A load that starts while its set is in use is dropped whole and counted in the trailer. A set is unloaded
+       from the first segment of its load to the last, and a load cut short leaves it unloaded, so triggers on it
+       are refused.
+     - ``reload`` (drop count, unchanged outputs); ``reset_ing`` (load cut short by the ingest reset, then a
+       refused trigger)
+   * - R2
+     - A capture waits on sample W, 40 frames are lost and the next header says W+40. Slot W mod 512 then holds
+       W-512, which would be read as good. A backward step overwrites unread samples with no guard.
+     - serious
+     - Every restart of the valid window (forward gap, backward step, ingest reset) aborts the running capture with
+       status 2 in its trailer.
+     - ``restart`` (forward gap and backward step in mid-capture); the ring message model
+   * - R3
+     - The capture had no end, and the youngest channel, 25 samples behind the writer, stalls from step 58 on, so
+       the measured rate is 1.10 and not 1.758.
+     - serious
+     - A configured length of N output steps ended by a trailer. The closing rate of 0.431 sample a step is stated
+       and the rate is measured on a capture that never waits.
+     - ``workload`` (``FIGURE realtime_ratio`` with a check that no step waits); ``catchup`` (a capture that
+       reaches the writer gives correct, waiting output)
+   * - R4
+     - Reads started at t_c while the trigger check used t_min - 15 and the guard t_min, so a trigger with all its
+       data present was refused, or the guard fired 15 samples late.
+     - serious
+     - Step n reads t_c - 15 + n, output starts at y_c(t_c), the check uses t_min - 15 and the guard
+       t_min - 15 + n.
+     - ``window`` (trigger on the oldest edge accepted, one sample beyond refused, and a credit-starved capture
+       that the guard aborts at the first overwritten sample); the read pipeline model
+   * - R5
+     - The bound on core/out crossings was written as 0.8889 in a picosecond SDC, and only one direction had it.
+     - serious
+     - ``set_units`` in both SDCs, and ``set_max_delay -ignore_clock_latency 888.889`` with
+       ``set_false_path -hold`` in both directions, each with its reason.
+     - early sign-off on the synthesized netlist and the placed layout in CI; the crossings check at the first
+       full sign-off, which has not run yet
+   * - R6
+     - Rotated macros have their M4 supply bars running north-south, parallel to M5, so M5 straps would meet them
+       only by chance.
+     - serious
+     - M6 straps over each macro, joined to the bars by V4/V5 stacks, clear of the pin edge.
+     - the CI floorplan and power-grid stages (no unconnected supply); static drop at the first full sign-off,
+       which has not run yet
+   * - R7
+     - With 8 credits preloaded, 8 words sent and 2 credits returned during an ``out_rst_n`` pulse, a reload to 8
+       would overflow the formatter by 6 words.
+     - moderate
+     - The credit count is zero after reset, credits are granted by the formatter after its own reset, and the
+       integration notes require ``out_rst_n`` to reset the formatter's receive side.
+     - ``reset_out`` (output reset alone in mid-capture, with a formatter model that checks credits)
+   * - R8
+     - The ingest toggle is 1 and a core reset clears the core's copy, so the first cycle after reset applies a
+       stale word again.
+     - moderate
+     - While either side is in reset, the receiver's copy of the toggle follows the sender's.
+     - ``reset_ing`` and ``reset_core`` (an access in the first cycle after each reset ends)
+   * - R9
+     - A double error read in a capture corrupts up to 16 outputs and nothing leaves the block to say so.
+     - moderate
+     - The trailer carries corrected and uncorrectable counts and the abort cause.
+     - ``secded`` (single and double errors injected by the diagnostic packet, outputs and trailer counts)
+   * - R10
+     - Trigger A completes in cycle 5 and trigger B is presented from cycle 6 with no new rising edge, so nothing
+       bounds B.
+     - moderate
+     - The bound counts from the first cycle in which a trigger is presented with no handshake since the previous
+       one.
+     - an assertion on every trigger in every run; ``triggers`` (back-to-back triggers)
+   * - R11
+     - Inputs were driven from an RVT buffer while the flow loads LVT and SLVT.
+     - moderate
+     - ``BUFx4_ASAP7_75t_L``.
+     - early sign-off in CI
+   * - R12
+     - About 15,000 direct register-to-register paths in the history array would spend the hold-cell budget if more
+       than half needed a cell at the fast corner.
+     - risk
+     - The stages are placed in order under clock gates at one level of the tree, and the share is measured at the
+       first tree.
+     - the hold-cell share script at the first clock tree, which has not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Data words use all 64 bits, so a formatter cannot tell a trailer from data. After a guard abort at output
+       step 50 of 200, a formatter that counts words takes the trailer and the next capture as data, and a capture
+       cut off by ``core_rst_n`` has no trailer at all.
+     - serious
+     - A port ``out_ctrl``, high on headers and trailers. A header always starts a new capture, so it also ends one
+       that a reset cut off.
+     - ``reset_core`` and ``window`` (the formatter model finds every boundary by ``out_ctrl``)
+   * - S2
+     - After ``ing_rst_n`` ends in mid-frame, or after a bad header, the parser tests payload words as headers, and
+       a payload word that looks like a scale header would change the configuration with no flag.
+     - serious
+     - The parser hunts after a reset or bad header, and applies nothing until three well-formed headers are found
+       at the distances that their lengths declare.
+     - ``resync`` (payload holding well-formed scale and delay headers at the resynchronization point; the outputs
+       keep the right scales)

@@ -1,0 +1,176 @@
+Honfleur-DRB
+============
+
+Honfleur-DRB is the single-pulse capture and dedispersion ring buffer of one 160 MHz sub-band of a pulsar-timing
+back end. It stores 64 channels of dual-polarization 4-bit voltages for 204.8 us, and on a trigger from the
+incoherent search path reads the dispersed pulse back along its sweep, dedisperses each channel with a 16-tap
+complex FIR and sends 8-bit samples to the link formatter. The chip carries 24 of these slices. The block is one
+flat ASAP7 level, ``honfleur_drb``, with 12 SRAM macros.
+
+The ports, packets and output words are specified in the Interface page, and the signals between units in the
+Units page. This page gives the structure, the clocking and the floorplan, with the sizes and margins behind them.
+
+Data flow
+---------
+
+The channelizer delivers 64 channels at 2.5 MS/s as 32-bit words on the ingest clock. One data frame is one sample
+time of all channels: a header with the sample index and 32 payload words, each holding two channels. The ingest
+parser encodes each payload word with a (39,32) SEC-DED code and writes it into the ring, so one ring word is one
+payload word. Configuration packets on the same stream load tap sets, delay constants, output scales, the capture
+length and a diagnostic inversion mask.
+
+The ring is eight banks of ``fakeram7_2048x39``. Bank b holds channels 8b to 8b+7, at address
+{sample[8:0], channel[2:1]}, so every bank holds the same 512 sample times: 512 x 400 ns = 204.8 us. A frame
+writes four words to each bank, and the banks share one sample index.
+
+A capture reads the sweep-aligned diagonal. Channel c starts at t_c = T - floor(DM x K_c / 65536). Step n visits
+channels 0 to 63 in order and reads sample t_c - 15 + n of each. A visit is four core cycles: with eight parallel
+complex multiply-accumulates, the 16 taps of one polarization take two cycles, X then Y. The first 15 steps fill
+the history, and each later step gives one output sample per channel and polarization.
+
+Throughput
+~~~~~~~~~~
+
+====================================  =================================================
+quantity                              value
+====================================  =================================================
+core cycles per sample time           888.889 ps into 400 ns: 450
+core cycles per visit                 2 polarizations x 16 taps / 8 parallel taps = 4
+core cycles per step                  64 x 4 = 256
+read rate over sample rate            450 / 256 = 1.758
+youngest channel closing rate         1 - 256 / 450 = 0.431 sample a step
+ring reads per bank per step          8, one every 4 cycles while the bank's channels run
+ring writes per bank per sample       4, one every 4 core cycles within a frame
+tap macro reads                       one 128-bit word a cycle, 4 per visit
+====================================  =================================================
+
+The read rate of 1.758 times real time is the specification's figure ``bench_realtime_ratio`` (at least 1.757).
+With eight parallel taps the tap macro is read in every cycle of a visit, so more parallel taps would not shorten
+the visit, and fewer would lengthen it: six taps need three cycles a polarization and give 450 / 384 = 1.17.
+``PARALLEL_TAPS`` is therefore 8.
+
+Clocks and modes
+----------------
+
+===================  =================  =============  =============================  ==============================
+clock (SDC name)     port               period         uncertainty, setup / hold      registers
+===================  =================  =============  =============================  ==============================
+core_clk             core_clk           888.889 ps     26.667 / 10 ps                 ring, trigger, rewind, taps,
+                                                                                      filter, packer, FIFO write side
+ing_clk              ing_clk            3555.556 ps    106.667 / 10 ps                ingest, holding registers
+out_clk              out_clk            2560 ps        76.8 / 10 ps                   FIFO read side, output link
+scan_clk_core,       each clock port    10 ns          300 / 10 ps, 60 ps between     every register
+scan_clk_ing,        in shift mode                     different ports
+scan_clk_out
+===================  =================  =============  =============================  ==============================
+
+``ing_clk`` is ``core_clk`` divided by four at the top, with coinciding edges, so every path between the two is
+timed at one core period in both directions. ``out_clk`` comes from the link PLL and is asynchronous: paths
+between ``core_clk`` and ``out_clk`` are bounded to one core period with the clock latencies ignored, and have no
+hold check. The two modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1, one 10 ns
+tester clock on each clock port, all timed together, within 50 ps of each other at the ports).
+
+Each domain has an active-low reset port, synchronized by a two-stage synchronizer in its own domain, and every
+register resets synchronously or not at all.
+
+Memories
+--------
+
+=================  ==================  =====  ==========================  ==========================================
+use                macro               count  word                        address
+=================  ==================  =====  ==========================  ==========================================
+ring bank b        fakeram7_2048x39    8      two channels, 32 data and   {sample[8:0], channel[2:1]}
+                                              7 check bits
+tap set s          fakeram_256x128     4      four complex taps,          {channel[5:0], quarter[1:0]}
+                                              16-bit I and Q
+=================  ==================  =====  ==========================  ==========================================
+
+Both macros are single-port and have only a typical Liberty view, so sign-off derates them by 10% and figures
+that rest on them are estimates. Their clock-to-output is 218 ps (240 ps derated) and their setup and hold are
+50 ps on every input. Each sits behind a wrapper (``ring_bank_ram``, ``tap_ram``) and its read data is registered
+beside the macro.
+
+Floorplan
+---------
+
+The outline is a strip between the search block to the north and the next slice to the south. Its length is set
+by four ring banks laid end to end, and its height by the starting utilization of 52%, counted as standard cells
+and macros over the core area.
+
+==================================  ==============================================================
+item                                derivation
+==================================  ==============================================================
+ring bank, rotated                  166.6 x 20.33 um; four in a row take 666.4 um
+tap macro, rotated                  84 x 16.72 um
+macro area                          8 x 3387 + 4 x 1404 = 32,714 um2
+core area                           (standard-cell area + 32,714) / 0.52, measured at the floorplan
+core width                          666.4 um plus margins for the pin channels at the ends
+core height                         core area / core width, about 119 um for 10,000 um2 of cells
+band between the bank rows          core height - 2 x 20.33 um, about 78 um
+==================================  ==============================================================
+
+- Four ring banks sit along the south edge with their pins facing north and four along the north edge with their
+  pins facing south, flush with the core edges, in channel order from west to east.
+- The band between the rows holds the logic in data-flow order from west to east: ingest and the write path, the
+  ring control, read path, trigger and rewind under the trigger pins at the centre, the filter and its history
+  array in the east half, with the four tap macros in the middle of that half, pins facing the filter, and the
+  output packer, FIFO and link at the east edge.
+- Ingest pins are on the west edge, trigger pins and ``core_clk`` on the north edge at the centre (over the north
+  bank row on M5 and above), and output pins on the east edge, all within the band.
+- Macros have keep-out halos, and the mouths of the channels between banks have soft blockages. The rows in front
+  of macro pins are kept for the hold cells of the macro inputs.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails, M8 (horizontal) and M9 (vertical) the mesh, and via stacks join the rails to the mesh.
+A macro's supply pins are M4 bars across its short side, which run north-south once the macro is rotated, so M5
+straps would meet them only by chance. Each macro gets M6 straps that cross every bar, joined to the bars by V4
+and V5 and to the mesh above, and kept clear of the strip along the macro's pin edge, where signals reach the M4
+pins from M5. Signals route on M1 to M7. For static drop each rail is fed at one row of points standing for the
+chip's bumps, VDD at a quarter and VSS at three quarters of the height, every 100 um along the strip. The block has
+the whole 3% of the supply, since it is not part of a hierarchy. The macros are counted at 4.5 mW per ring bank
+and 3 mW per tap macro, 48 mW in all.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north centre and runs down a trunk along the band's centre line. Macro clock pins are
+on the register tree, balanced a little early so that macro input hold needs at most one delay cell a pin at the
+fast corner. ``ing_clk`` enters from the west edge, and its tree is padded at the root to meet ``core_clk``'s
+arrival at the crossing registers within 20 ps. ``out_clk`` enters from the east edge. Each tree is held to 350 ps
+of insertion delay and 80 ps of skew, and ``core_clk`` and ``ing_clk`` to 80 ps at the crossing registers.
+
+Budgets
+-------
+
+==========================  ===================================================================================
+item                        figure
+==========================  ===================================================================================
+trigger input path          888.9 - 490 - 26.7 = 372 ps from the pin to the first register
+ingest input path           3555.6 - 1420 - 106.7 = 2029 ps
+output path                 2560 - 1150 - 76.8 = 1333 ps from the ``out_clk`` register, and at least 50 ps of
+                            hold at the fast corner
+SRAM read                   240 ps clock-to-output as derated, budgeted at 305 ps (the cells' SS/TT ratio of
+                            1.4), into a register beside the bank
+ring decode, guard,         one core cycle each, after a register
+accumulator
+clock                       insertion at most 350 ps and skew at most 80 ps in each domain
+hold cells                  at most 8% of standard-cell area
+static drop                 3% of the supply on each rail
+scan                        16 chains within 10% of each other, a lockup latch at each change of clock domain
+threshold voltage           LVT throughout, SLVT where a path needs it (at most 25% of instances)
+==========================  ===================================================================================
+
+The history array holds 64 x 15 x 16 = 15,360 registers whose stages feed each other directly. If more than about
+half of those paths needed a hold cell at the fast corner, the hold-cell budget would be spent, so the stages are
+placed in order under clock gates at one level of the tree, and the hold-cell share is measured at the first tree.
+
+Verification
+------------
+
+The reference model is a sample-level SystemVerilog model of ingest, ring, capture and requantization. The
+self-checking top-level testbench drives the ports as the Interface page describes and checks every output word
+against the model. The protocol between the ring writer, the capture reader and the overwrite guard is
+model-checked in Murphi, as the Protocol models page describes. Sign-off is the ``signoff`` command, configured
+for modes ``func`` and ``shift`` and corners SS, TT and FF.
