@@ -1,0 +1,358 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $results_dir/3_scan.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set_dont_use $dont_use_cells
+source $rc_script
+
+proc unit_zone {name} {
+  foreach zone $::unit_zones {
+    foreach pattern [lindex $zone 0] {
+      if {[string match $pattern $name]} {
+        return [lrange $zone 1 2]
+      }
+    }
+  }
+  return {}
+}
+
+# Each unit starts spread over its zone, and a ring bank's logic in front of its bank, so that the
+# placer keeps the order of the data.
+set core [$block getCoreArea]
+set bank_depth [[$db findMaster $bank_master] getWidth]
+set band_low [expr {[$core yMin] + $bank_depth}]
+set band_high [expr {[$core yMax] - $bank_depth}]
+set bank_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    regexp {^(.*\.u_bank)\.} [string map {\\ {}} [$inst getName]] -> prefix
+    dict set bank_boxes $prefix [$inst getBBox]
+  }
+}
+expr {srand(1)}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set zone [unit_zone $name]
+  set x_low [$core xMin]
+  set x_high [$core xMax]
+  set y_low $band_low
+  set y_high $band_high
+  if {[llength $zone]} {
+    lassign $zone west east
+    set x_low [expr {[$core xMin] + $west * [$core dx]}]
+    set x_high [expr {[$core xMin] + $east * [$core dx]}]
+  } else {
+    dict for {prefix box} $bank_boxes {
+      if {[string first $prefix. $name] == 0} {
+        set x_low [$box xMin]
+        set x_high [$box xMax]
+        set y_low [expr {[$box yMin] == [$core yMin] ? $band_low : $band_high - $bank_depth / 2}]
+        set y_high [expr {$y_low + $bank_depth / 2}]
+        break
+      }
+    }
+  }
+  $inst setLocation [expr {int($x_low + rand() * ($x_high - $x_low))}] [expr {int($y_low + rand() * ($y_high - $y_low))}]
+  $inst setPlacementStatus PLACED
+}
+global_placement -skip_initial_place -density $placement_density
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[[$input getMTerm] getIoType] eq "INPUT" && [$input getNet] ne "NULL"
+              && ([[$input getMTerm] getName] in {A CLK})} {
+            set next [$input getNet]
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# scan flops and their domains
+set flops {}
+set domain_x [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set domain [expr {$clock_net eq "NULL" ? "" : [clock_port $clock_net]}]
+  if {$domain eq ""} {
+    puts "Error: scan flop [$inst getName] has no clock port"
+    exit 1
+  }
+  lassign [centre $inst] x y
+  lappend flops [list $inst $domain $x $y]
+  dict lappend domain_x $domain $x
+}
+
+# domains ranked west to east by their flops' mean position
+set ranked {}
+dict for {domain xs} $domain_x {
+  lappend ranked [list $domain [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+}
+set rank [dict create]
+set index 0
+foreach pair [lsort -real -index 1 $ranked] {
+  dict set rank [lindex $pair 0] $index
+  incr index
+}
+puts "scan: domains west to east [lmap pair [lsort -real -index 1 $ranked] {lindex $pair 0}]"
+
+# First stages of synchronizers: flops of a synchronizer whose output reaches the D pin of another flop
+# of the same synchronizer, directly or through a repeater.
+proc input_count {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc data_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[$inst findITerm Y] ne "NULL" && [input_count $inst] == 1} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[data_loads $output]
+      }
+    }
+  }
+  return $found
+}
+
+set first_stages [dict create]
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set output [[$inst findITerm QN] getNet]
+  if {![string match $synchronizer_pattern [$inst getName]] || $output eq "NULL"} {
+    continue
+  }
+  set instance [string range [$inst getName] 0 [string last . [$inst getName]]]
+  foreach other [data_loads $output] {
+    if {$other ne $inst && [$other findITerm SI] ne "NULL"
+        && [string range [$other getName] 0 [string last . [$other getName]]] eq $instance} {
+      dict set first_stages [$inst getName] 1
+    }
+  }
+}
+puts "scan: [dict size $first_stages] synchronizer first stages"
+
+# Chains are lanes of equal count from south to north, each running west to east, one domain after
+# another, so that each chain changes domain at most once per domain boundary.
+set scan_inputs [lsort -dictionary [lmap port [get_ports $scan_in_pattern] {get_full_name $port}]]
+set scan_outputs [lsort -dictionary [lmap port [get_ports $scan_out_pattern] {get_full_name $port}]]
+if {[llength $scan_inputs] != $scan_chain_count || [llength $scan_outputs] != $scan_chain_count} {
+  puts "Error: $scan_chain_count chains need as many scan_in and scan_out ports"
+  exit 1
+}
+proc port_y {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set scan_inputs [lsort -command {apply {{a b} {expr {[port_y $a] - [port_y $b]}}}} $scan_inputs]
+set scan_outputs [lsort -command {apply {{a b} {expr {[port_y $a] - [port_y $b]}}}} $scan_outputs]
+
+set by_height [lsort -integer -index 3 $flops]
+set total [llength $by_height]
+set chains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [expr {$chain * $total / $scan_chain_count}]
+  set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
+  set lane {}
+  foreach entry [lrange $by_height $first $last] {
+    lappend lane [linsert $entry end [dict get $rank [lindex $entry 1]]]
+  }
+  set lane [lsort -integer -index 4 [lsort -integer -index 2 $lane]]
+  set end [expr {[llength $lane] - 1}]
+  for {set position $end} {$position > 0} {incr position -1} {
+    if {![dict exists $first_stages [[lindex $lane $position 0] getName]]} {
+      break
+    }
+  }
+  if {$position != $end} {
+    set lane [linsert [lreplace $lane $position $position] end [lindex $lane $position]]
+  }
+  lappend chains $lane
+}
+
+# stitching, with a lockup latch at each change of domain
+set lockup [$db findMaster $scan_lockup_master]
+set lockups 0
+set report [open $results_dir/scan_chains.txt w]
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in [lindex $scan_inputs $chain]
+  set scan_out [lindex $scan_outputs $chain]
+  set previous_net [port_net $scan_in]
+  set previous_domain ""
+  set previous_flop ""
+  set elements {}
+  foreach entry [lindex $chains $chain] {
+    lassign $entry inst domain
+    if {$previous_flop ne "" && $domain ne $previous_domain} {
+      set latch [odb::dbInst_create $block $lockup scan_lockup_${chain}_$lockups]
+      [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
+      [$latch findITerm Q] connect $previous_net
+      $latch setLocation {*}[lrange [$previous_flop getLocation] 0 1]
+      $latch setPlacementStatus PLACED
+      lappend elements "lockup [string map {\\ {}} [$latch getName]] $previous_domain"
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [net_of [$inst findITerm QN] "scan_${chain}_[llength $elements]_qn"]
+    lappend elements "flop [string map {\\ {}} [$inst getName]] $domain"
+    set previous_domain $domain
+    set previous_flop $inst
+  }
+
+  # The RTL ties the scan outputs low, and a tie cell goes once it drives nothing else.
+  set bterm [$block findBTerm $scan_out]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    if {[llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        if {[llength [$old_net getITerms]] == 1 && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  $bterm connect $previous_net
+
+  set length [llength [lsearch -all $elements "flop *"]]
+  lappend lengths $length
+  puts $report "chain $chain $scan_in $scan_out flops $length"
+  foreach element $elements {
+    puts $report "  $element"
+  }
+}
+close $report
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts "scan: $scan_chain_count chains of $shortest to $longest flops, $lockups lockup latches"
+if {$longest > (1.0 + $scan_chain_tolerance) * $shortest} {
+  puts "Error: chain lengths differ by more than [expr {100 * $scan_chain_tolerance}] %"
+  exit 1
+}
+
+# scan enable to every SE, through a buffer tree of bounded fanout
+set enable_net [port_net $scan_enable_port]
+foreach entry $flops {
+  [[lindex $entry 0] findITerm SE] connect $enable_net
+}
+
+proc split_loads {loads groups} {
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set left [expr {$groups / 2}]
+  set cut [expr {[llength $sorted] * $left / $groups}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+                 [split_loads [lrange $sorted $cut end] [expr {$groups - $left}]]]
+}
+
+set buffer [$db findMaster $scan_buffer_master]
+set level 0
+set buffers 0
+while {1} {
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $scan_buffer_fanout} {
+    break
+  }
+  set groups [expr {([llength $loads] + $scan_buffer_fanout - 1) / $scan_buffer_fanout}]
+  foreach group [split_loads $loads $groups] {
+    set name scan_enable_${level}_$buffers
+    set inst [odb::dbInst_create $block $buffer $name]
+    set net [odb::dbNet_create $block ${name}_y]
+    set xs [lmap load $group {lindex $load 1}]
+    set ys [lmap load $group {lindex $load 2}]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $enable_net
+    incr buffers
+  }
+  incr level
+}
+puts "scan: scan_en tree of $buffers buffers in $level levels"
+global_connect
+
+write_db $results_dir/4_stitch.odb
+write_def $results_dir/4_stitch.def
