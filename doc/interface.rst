@@ -228,8 +228,9 @@ Otherwise it is refused. Condition 5 asks that the oldest sample the capture nee
 ring with two sample times of margin, and that it is no more than one ring depth ahead of the writer. The state
 is read once, in one of the cycles between the first presentation and the handshake. A test that places a
 trigger on the edge of condition 5 must keep ``newest`` unchanged over those cycles. A window restart, or the
-output domain entering reset, after the state is read and up to the handshake refuses the trigger, so a capture
-never starts on a window or an output that changed under its decision.
+output domain entering reset, after the state is read and before the handshake cycle refuses the trigger. One in
+the handshake cycle itself ends the new capture at once, as it would end a running one. So a capture never runs on
+a window or an output that changed under its decision.
 
 Capture
 -------

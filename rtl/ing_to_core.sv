@@ -1,0 +1,132 @@
+module ing_to_core (
+  input  logic         ing_clk,
+  input  logic         ing_rst,
+  input  logic         core_clk,
+  input  logic         core_rst,
+  input  logic         scan_en,
+
+  input  logic         ing_item_valid,
+  input  logic [2:0]   ing_item_kind,
+  input  logic [23:0]  ing_item_sample,
+  input  logic [4:0]   ing_item_word,
+  input  logic [5:0]   ing_item_index,
+  input  logic [1:0]   ing_item_set,
+  input  logic [127:0] ing_item_data,
+  output logic         core_in_reset_ing,
+
+  output logic         item_valid,
+  output logic [2:0]   item_kind,
+  output logic [23:0]  item_sample,
+  output logic [4:0]   item_word,
+  output logic [5:0]   item_index,
+  output logic [1:0]   item_set,
+  output logic [127:0] item_data,
+  output logic         ing_in_reset
+);
+
+  localparam logic [2:0] KIND_RING = 3'd0;
+  localparam logic [2:0] KIND_TAP  = 3'd1;
+
+  logic load;
+  logic toggle;
+  logic reset_seen;
+  logic ing_unit_clk;
+  logic item_clk;
+  logic sample_clk;
+  logic tap_clk;
+  logic [38:0] item_data_low;
+  logic [88:0] item_data_high;
+
+  assign load = ing_item_valid & !ing_rst;
+
+  // ingest side clocks
+  clock_gate u_ing_unit_gate (
+    .clk         (ing_clk),
+    .enable      (load | ing_rst | reset_seen | core_rst | core_in_reset_ing),
+    .test_enable (scan_en),
+    .gclk        (ing_unit_clk)
+  );
+
+  clock_gate u_item_gate (
+    .clk         (ing_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (item_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (ing_clk),
+    .enable      (load && (ing_item_kind == KIND_RING)),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  clock_gate u_tap_gate (
+    .clk         (ing_clk),
+    .enable      (load && (ing_item_kind == KIND_TAP)),
+    .test_enable (scan_en),
+    .gclk        (tap_clk)
+  );
+
+  // toggle and reset status
+  always_ff @(posedge ing_unit_clk) begin
+    if (ing_rst) begin
+      toggle <= 1'b0;
+    end else if (load) begin
+      toggle <= !toggle;
+    end
+  end
+
+  // reset_seen rises in the ingest cycle that clears the toggle, so the core
+  // side can drop exactly the toggle change that the reset causes
+  always_ff @(posedge ing_unit_clk) begin
+    reset_seen <= ing_rst;
+    core_in_reset_ing <= core_rst;
+  end
+
+  // holding registers
+  always_ff @(posedge item_clk) begin
+    item_kind <= ing_item_kind;
+    item_word <= ing_item_word;
+    item_index <= ing_item_index;
+    item_set <= ing_item_set;
+    item_data_low <= ing_item_data[38:0];
+  end
+
+  always_ff @(posedge sample_clk) begin
+    item_sample <= ing_item_sample;
+  end
+
+  always_ff @(posedge tap_clk) begin
+    item_data_high <= ing_item_data[127:39];
+  end
+
+  assign item_data = {item_data_high, item_data_low};
+
+  // core side
+  logic core_unit_clk;
+  logic toggle_core;
+
+  clock_gate u_core_unit_gate (
+    .clk         (core_clk),
+    .enable      (core_rst | item_valid | (toggle ^ toggle_core) | (reset_seen ^ ing_in_reset)),
+    .test_enable (scan_en),
+    .gclk        (core_unit_clk)
+  );
+
+  // The core's copy follows the toggle in every cycle, in reset too, so a
+  // change is seen once and no stale difference is left when a reset ends.
+  always_ff @(posedge core_unit_clk) begin
+    toggle_core <= toggle;
+    ing_in_reset <= reset_seen;
+  end
+
+  always_ff @(posedge core_unit_clk) begin
+    if (core_rst) begin
+      item_valid <= 1'b0;
+    end else begin
+      item_valid <= (toggle != toggle_core) && !reset_seen;
+    end
+  end
+
+endmodule
