@@ -160,7 +160,8 @@ Capture length N
 
 Diagnostic inversion with mask M
     The next ring word written after the packet is stored XORed with M (after encoding). One bit set in M gives a
-    corrected error when the word is read, two bits an uncorrectable one. The mask is used once.
+    corrected error when the word is read, two bits an uncorrectable one. The mask is used once. Two inversion
+    packets before a ring word is written combine by XOR. ``ing_rst_n`` and ``core_rst_n`` clear a pending mask.
 
 Tap loads
 ~~~~~~~~~
@@ -284,8 +285,9 @@ SEC-DED
 ~~~~~~~
 
 Every ring word read by a capture is checked. A single-bit error is corrected, and counted as corrected. A
-double-bit error is counted as uncorrectable, and the stored bits 31:0 are used as read. Counts cover every read of
-the capture, fill steps included, and saturate at 4095.
+double-bit error is counted as uncorrectable, and the stored bits 31:0 are used as read. Each visit reads its
+channel's word, so a word that holds two channels counts once for each channel that is visited. Counts cover
+every visit of the capture, fill steps included, and saturate at 4095.
 
 Output
 ------
