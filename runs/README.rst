@@ -1,0 +1,13 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
+``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
+Area is standard-cell area without macros.
+
+====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
+run   record                      stage reached       WNS      TNS      hold      overflow  DRC    area um2
+====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
+r01   First synthesis             synthesis           -142     -2480    +14       n/a       n/a    9,735
+r02   Scan data inputs in func    placement           +55.5    0        n/a       0         n/a    12,709
+====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
