@@ -72,3 +72,6 @@ eqcheck: $(EQ_NETLIST)
 	cd $$(readlink -f $(EQ_DIR)) && $(EQ) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 
 .PHONY: synth eqcheck
+
+# four-state simulation of a testbench top: $(call four_state_sim,TOP,THREADS,FILES)
+four_state_sim = $(SIM) sim --threads $(2) --build-threads $(2) --top $(1) --seed 1 $(3)
