@@ -227,7 +227,9 @@ A = min(newest - start, 508) and d = newest - (t_min - 15), the trigger is accep
 
 Otherwise it is refused. Condition 5 asks that the oldest sample the capture needs, t_min - 15, is still in the
 ring with two sample times of margin, and that it is no more than one ring depth ahead of the writer. The state
-is read once, in one of the cycles between the first presentation and the handshake. A test that places a
+is read between the first presentation and the handshake: ``newest`` and the window's span once, early, and
+whether a capture runs, the set is loaded, the window is empty and the output is in reset in the cycle before the
+handshake. A test that places a
 trigger on the edge of condition 5 must keep ``newest`` unchanged over those cycles. A window restart, or the
 output domain entering reset, after the state is read and before the handshake cycle refuses the trigger. One in
 the handshake cycle itself ends the new capture at once, as it would end a running one. So a capture never runs on

@@ -305,3 +305,54 @@ guard step from the prefetched read (rule R9)          read_pipeline   no error,
 =====================================================  ==============  ===========================================
 
 The last row is not a fault: it confirms rule R9.
+
+Bench cases
+-----------
+
+Each counterexample above is a case in the top-level testbench, folded into one of its runs. The testbench drives
+only the ports, so a case that needs a data frame ended early by anything but a reset is taken as close as the
+ports allow. Under the Synchronization rules of the Interface chapter the parser never ends a frame early, and
+both resets that can cut a frame also restart or empty the window, or end the capture. Cycle figures below were
+measured on the present RTL and will move if the ingest or read pipeline changes, so the sweeps cover more cycles
+than the hazard needs.
+
+=====  ===========  ==========  ==================================================================================
+case   run          reached     what the testbench checks
+=====  ===========  ==========  ==================================================================================
+C1     reset_core   yes, by a   A frame whose header and first ten words arrive while the core domain is in reset
+                    core reset  and whose other words are written after it ends. A trigger whose oldest sample is
+                                that frame is refused, and one on the next frame is accepted and gives correct
+                                words with status 0.
+C2     restart,     in part     ``restart``: while a capture waits for the next sample, the index just written
+       reset_ing                comes again with new payload. Status 2, after exactly the 160 data words that
+                                were due, all correct. ``reset_ing``: a frame cut by ``ing_rst_n`` during a
+                                capture, then the stream resumes at the cut frame's own index. Status 2, and a
+                                capture on the new window's oldest edge reads the new payload. A cut frame that
+                                leaves the capture running is not reachable, since every cut restarts the window.
+C3     restart      yes         40 triggers, each against a forward gap or a backward step that reaches the ring
+                                from 16 cycles after the state read to 23 cycles before it. A refusal, or status
+                                2 after an accept, and both outcomes must occur.
+C3b    reset_out    yes         14 triggers against a 4-cycle ``out_rst_n`` pulse that the core sees from 4
+                                cycles before the state read to 7 cycles after it. An accepted capture must be
+                                cut with no trailer, the formatter model fails on any word without a header, and
+                                a capture after each pulse must end with status 0.
+C4     window       in part     A full ring with frame newest + 1 held at 31 words. 36 triggers, swept over 12
+                                cycles: d = 508 with word 31 landing in the decision, d = 509 (always refused),
+                                and d = 508 on the new newest with word 0 of the next frame landing in the
+                                decision (always accepted). Every accepted capture is correct with status 0. The
+                                two writes of the model trace are two ingest cycles apart with a header between
+                                them, so only one of them can land in one decision.
+C5     window       yes         A capture 494 samples behind a writer that sends frames back to back, so the
+                                guard fires in output step 0 or 1, at 12 trigger phases. At one phase the guard's
+                                write meets a pending read on bank 0. Every capture ends with status 1, no data
+                                word follows the trailer, and its step count equals the complete steps received.
+                                A capture that waits for credits has no read in flight, so this case uses one
+                                that runs, and the credit-starved aborts stay in the same run.
+C6     window       yes         Channel 1 is one sample older than channel 0 in bank 0, and the capture waits for
+                                credits in output step 0. Writing t_min + 511 leaves status 0, and writing
+                                t_min + 512 gives status 1.
+P1     catchup      yes         Frames back to back during captures at the four phases of the core clock against
+                                the ingest clock. At one phase reads meet writes on their bank in 176 cycles.
+                                Every output step follows the previous one within 256 cycles and one output
+                                clock cycle.
+=====  ===========  ==========  ==================================================================================

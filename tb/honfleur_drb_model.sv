@@ -58,6 +58,7 @@ package honfleur_drb_model_pkg;
     // diagnostic mask
     bit mask_pending;
     bit [38:0] mask;
+    bit [6:0] mask_high;
 
     // configuration in effect
     bit [15:0] delay_k[64];
@@ -93,6 +94,10 @@ package honfleur_drb_model_pkg;
     bit core_in_reset;
     longint core_reset_end_at;
     bit out_in_reset;
+
+    // last window restart, and the window it ended
+    longint restart_at;
+    int restart_from_epoch;
 
     // captures
     honfleur_drb_capture captures[$];
@@ -131,6 +136,8 @@ package honfleur_drb_model_pkg;
       core_in_reset = 0;
       core_reset_end_at = -1000000;
       out_in_reset = 0;
+      restart_at = -1000000;
+      restart_from_epoch = 0;
       foreach (set_changed_at[i])
         set_changed_at[i] = -1000000;
       reset_core_state(-1000000);
@@ -298,7 +305,7 @@ package honfleur_drb_model_pkg;
             config_changed_at = now;
           end
         end
-        5: mask[38:32] = packet_arg[6:0];
+        5: mask_high = packet_arg[6:0];
         default: ;
       endcase
     endfunction
@@ -321,8 +328,10 @@ package honfleur_drb_model_pkg;
             table_done(now, packet_type);
         end
         5: begin
-          mask[31:0] = word;
-          mask_pending = 1;
+          if (!mask_pending)
+            mask = 0;
+          mask ^= {mask_high, word};
+          mask_pending = !core_in_reset;
         end
         default: ;
       endcase
@@ -380,6 +389,8 @@ package honfleur_drb_model_pkg;
     endfunction
 
     function void restart_window(longint now);
+      restart_at = now;
+      restart_from_epoch = epoch;
       nonempty = 0;
       epoch++;
       frame_key = store_key(epoch, frame_sample);
@@ -558,6 +569,7 @@ package honfleur_drb_model_pkg;
       packet_left = 0;
       if (packet_type == 0)
         frame_void = 1;
+      mask_pending = 0;
       if (!core_in_reset) begin
         cut_load(now);
         restart_window(now);
@@ -576,6 +588,7 @@ package honfleur_drb_model_pkg;
 
     function void core_reset(longint now);
       core_in_reset = 1;
+      mask_pending = 0;
       cut_outputs(now);
       reset_core_state(now);
       packet_void = 1;
@@ -725,8 +738,25 @@ package honfleur_drb_model_pkg;
         end
       end
       captures.push_back(cap);
+
+      // the core sees the output reset a few cycles after this model does, so a capture accepted while the
+      // model is in output reset ends with no trailer, and one accepted across a restart can only end with
+      // status 2
+      if (out_in_reset) begin
+        note($sformatf("capture %0d accepted across an output reset, so it may send nothing", cap.id));
+        cap.cut = 1;
+        log_capture(handshake, 0);
+        return expected;
+      end
       running_capture = cap;
       log_capture(handshake, 1);
+      if (restart_at > first - latency && restart_at <= handshake) begin
+        note($sformatf("capture %0d accepted across a window restart", cap.id));
+        cap.epoch = restart_from_epoch;
+        cap.allowed = 3'b100;
+        cap.abort_fixed = 1;
+        log_capture(handshake, 2);
+      end
       note($sformatf("capture %0d: T %06h DM %0d set %0d N %0d t_min %06h", cap.id, cap.t, cap.dm, cap.set,
                      cap.steps, cap.t_min));
       return expected;

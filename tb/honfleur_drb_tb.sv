@@ -606,6 +606,7 @@ module honfleur_drb_tb;
     honfleur_drb_capture cap;
     bit [23:0] t;
     bit [23:0] first;
+    bit [23:0] cut;
 
     start_up();
     load_set(0);
@@ -623,6 +624,7 @@ module honfleur_drb_tb;
     stop_stream();
 
     // reset falls inside a frame and words keep coming while it is held
+    cut = next_sample;
     ing_word(header(0, next_sample));
     for (int w = 0; w < 10; w++)
       ing_word(payload_word(0));
@@ -638,10 +640,17 @@ module honfleur_drb_tb;
       report_error("bench: first word after ingest reset not in the first cycle");
     for (int w = 0; w < 64; w++)
       ing_word(w == 6 ? header(2, 0) : {16'(random32()), 16'h7fff});
-    next_sample = next_sample + 24'd1;
+
+    // the stream starts again at the cut frame's own index, with new payload
+    ing_word(header(4, 24'd8));
+    next_sample = cut;
     send_frames(6);
     wait_capture(cap, 20000);
     capture_status(cap, 2, "capture cut by ingest reset");
+    start_capture(trigger_word(cut + 24'd15, 16'd0, 0, 8'h18), "cut frame sent again, at the oldest edge", cap);
+    send_frames(20);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture over the frame sent again");
 
     send_frames(60);
     core_wait(60);
@@ -651,8 +660,9 @@ module honfleur_drb_tb;
     wait_capture(cap, 20000);
     capture_status(cap, 0, "capture after ingest reset");
 
-    // a load of set 2 cut short by an ingest reset
+    // a load of set 2 cut short by an ingest reset, with an inversion mask pending
     load_set(2, 32767, 20);
+    send_inversion((39'h1 << 4) | (39'h1 << 9));
 
     // a word taken in the two cycles after the fall may still be dropped with the parser's work, so none is sent
     ing_rst_n = 0;
@@ -693,6 +703,7 @@ module honfleur_drb_tb;
   task automatic run_reset_core();
     honfleur_drb_capture cap;
     bit [23:0] t;
+    bit [23:0] first;
 
     start_up();
     load_set(0);
@@ -733,6 +744,9 @@ module honfleur_drb_tb;
     while (trigger_results.size() < 3)
       @(posedge core_clk);
     core_wait(60);
+
+    // a pending double-bit mask must not reach the first ring word after the reset
+    send_inversion((39'h1 << 6) | (39'h1 << 21));
     send_length(9);
     send_length(5);
     ing_idle(40);
@@ -744,17 +758,44 @@ module honfleur_drb_tb;
     next_sample = 24'h000200;
     send_frames(40);
     core_wait(60);
-    start_capture(trigger_word(newest() - 24'd3, 16'd999, 0, 8'h24), "capture after core reset", cap);
+    start_capture(trigger_word(24'h00020F, 16'd999, 0, 8'h24), "capture from the first frame after core reset", cap);
     if (cap.steps != 64)
       report_error("model capture length is not the reset value");
     send_frames(70);
     wait_capture(cap, 40000);
     capture_status(cap, 0, "capture after core reset");
+
+    // a frame whose first words are lost in core reset never opens the window
+    first = next_sample + 24'd100;
+    fork
+      pulse_reset(1, 200);
+      begin
+        core_wait(60);
+        ing_word(header(0, first));
+        for (int w = 0; w < 10; w++)
+          ing_word(payload_word(0));
+        ing_idle(1);
+      end
+    join
+    ing_idle(15);
+    for (int w = 10; w < 32; w++)
+      ing_word(payload_word(0));
+    next_sample = first + 24'd1;
+    send_frames(3);
+    load_set(0);
+    send_length(2);
+    ing_idle(20);
+    expect_trigger(trigger_word(first + 24'd15, 16'd0, 0, 8'h25), 0, "oldest sample in a frame cut by core reset");
+    start_capture(trigger_word(first + 24'd16, 16'd0, 0, 8'h26), "oldest whole frame after core reset", cap);
+    send_frames(20);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture from the oldest whole frame");
   endtask
 
   // output reset alone with a credit-checking formatter
   task automatic run_reset_out();
     honfleur_drb_capture cap;
+    int accepted;
 
     start_up();
     load_set(0);
@@ -795,6 +836,34 @@ module honfleur_drb_tb;
     wait_capture(cap, 20000);
     stop_stream();
     capture_status(cap, 0, "capture after output reset");
+
+    // an output reset that the core sees while a trigger is decided: refused, or cut with no trailer
+    send_length(1);
+    ing_idle(20);
+    accepted = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      bit accept;
+      int expected;
+      @(negedge out_clk);
+      fork
+        begin
+          core_wait(offset);
+          trigger(trigger_word(newest() - 24'd4, 16'd200, 0, 8'(8'h40 + offset)), accept, expected);
+        end
+        pulse_reset(2, 4);
+      join
+      if (accept) begin
+        accepted++;
+        if (!model.last_capture().cut)
+          report_error($sformatf("capture accepted %0d cycles before an output reset was not cut", offset));
+      end
+      core_wait(100);
+      start_capture(trigger_word(newest() - 24'd4, 16'd200, 0, 8'(8'h60 + offset)), "capture after the reset",
+                    cap);
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, "capture after an output reset in a trigger decision");
+    end
+    $display("output reset sweep: %0d of 14 triggers accepted", accepted);
   endtask
 
   // a reload of the set in use is dropped, other sets and tables wait their turn
@@ -839,11 +908,24 @@ module honfleur_drb_tb;
     ing_idle(20);
     start_capture(trigger_word(newest() - 24'd20, 16'd400, 2, 8'h45), "set 2 loaded", cap);
     wait_capture(cap, 20000);
+
+    // 260 loads dropped in one capture saturate the trailer's count at 255
+    send_frames(150);
+    send_length(110);
+    ing_idle(20);
+    start_capture(trigger_word(newest() - 24'd125, 16'd0, 1, 8'h46), "capture under 260 dropped loads", cap);
+    for (int i = 0; i < 260; i++)
+      send_segment(1, 0, 1000);
+    ing_idle(20);
+    wait_capture(cap, 40000);
+    capture_status(cap, 0, "capture under 260 dropped loads");
   endtask
 
   // window restarts mid-capture
   task automatic run_restart();
     honfleur_drb_capture cap;
+    int accepted;
+    int refused;
 
     start_up();
     load_set(3);
@@ -875,6 +957,54 @@ module honfleur_drb_tb;
     send_frames(60, 112);
     wait_capture(cap, 20000);
     capture_status(cap, 0, "capture on the restarted window");
+
+    // the index just written comes again while the capture waits for the next one
+    start_capture(trigger_word(newest() - 24'd3, 16'd0, 3, 8'h55), "capture that waits for the writer", cap);
+    core_wait(6000);
+    send_frames(1);
+    core_wait(1500);
+    if (cap.data_seen != 5 * 32)
+      report_error($sformatf("%0d data words before the repeated index, wanted 160", cap.data_seen));
+    next_sample = next_sample - 24'd1;
+    send_frames(2);
+    wait_capture(cap, 20000);
+    capture_status(cap, 2, "repeated index");
+
+    // a restart that reaches the ring while a trigger is decided refuses it or aborts the capture
+    send_length(2);
+    ing_idle(20);
+    send_frames(2);
+    accepted = 0;
+    refused = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      bit accept;
+      int expected;
+      bit [23:0] t;
+      t = newest() + 24'd17;
+      @(negedge ing_clk);
+      fork
+        begin
+          core_wait(offset);
+          trigger(trigger_word(t, 16'd0, 3, 8'(offset)), accept, expected);
+        end
+        begin
+          next_sample = next_sample + ((offset % 2 == 1) ? 24'd5 : -24'd3);
+          send_frames(1);
+        end
+      join
+      if (accept) begin
+        accepted++;
+        cap = model.last_capture();
+        wait_capture(cap, 20000);
+        capture_status(cap, 2, $sformatf("trigger %0d cycles from a restart", offset));
+      end
+      else
+        refused++;
+      core_wait(40);
+    end
+    $display("restart sweep: %0d triggers accepted and aborted, %0d refused", accepted, refused);
+    if (accepted == 0 || refused == 0)
+      report_error("the restart sweep did not cross the trigger decision");
   endtask
 
   // the youngest channel catches the writer and waits
@@ -901,6 +1031,29 @@ module honfleur_drb_tb;
     $display("catchup: %0d of %0d output steps waited for the writer", waits, cap.first_word_at.size() - 1);
     if (waits == 0)
       report_error("the capture never waited for the writer");
+
+    // frames back to back write a bank every fourth cycle, so reads meet writes on their bank, and each phase
+    // of the capture against the ingest clock must still give 256 cycles a step, within an output clock cycle.
+    send_length(8);
+    ing_idle(20);
+    stream_frames(33);
+    core_wait(300);
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge ing_clk);
+      core_wait(phase);
+      start_capture(trigger_word(newest() - 24'd20, 16'd0, 1, 8'(8'h62 + phase)), "capture under burst writes", cap);
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, "capture under burst writes");
+      if (cap.first_word_at.size() != 8)
+        report_error($sformatf("capture under burst writes showed %0d output steps", cap.first_word_at.size()));
+      else
+        for (int m = 1; m < 8; m++)
+          if (cap.first_word_at[m] - cap.first_word_at[m - 1] > 259 ||
+              cap.first_word_at[m] - cap.first_word_at[0] > 256 * m + 3)
+            report_error($sformatf("burst writes, phase %0d: output step %0d came %0d core cycles after step 0", phase,
+                                   m, cap.first_word_at[m] - cap.first_word_at[0]));
+    end
+    stop_stream();
   endtask
 
   // edges of the accept window and the overwrite guard under credit starvation
@@ -911,6 +1064,8 @@ module honfleur_drb_tb;
     bit [23:0] t_min;
     int delay;
     int words_before;
+    bit [15:0] delays[64];
+    bit [23:0] held;
 
     start_up();
     credit_window = 4;
@@ -980,6 +1135,105 @@ module honfleur_drb_tb;
     credit_budget = -1;
     wait_capture(cap, 20000);
     capture_status(cap, 1, "guard at the first overwritten sample");
+
+    // channel 1 one sample older than channel 0 in its bank, so only the oldest channel can fire the guard
+    for (int c = 0; c < 64; c++)
+      delays[c] = 0;
+    delays[1] = 16'd66;
+    send_table(2, delays);
+    ing_idle(20);
+    for (int short_of = 1; short_of >= 0; short_of--) begin
+      edge_sample = newest() - 24'd508;
+      core_wait(300);
+      credit_budget = 0;
+      start_capture(trigger_word(edge_sample + 24'd16, 16'd1000, 0, 8'(8'h79 + short_of)), "one channel older", cap);
+      t_min = cap.t_min;
+      if (t_min != edge_sample + 24'd15)
+        report_error("bench: channel 1 is not one sample older");
+      core_wait(6000);
+      while (newest() != t_min + 24'd512 - 24'(short_of)) begin
+        send_frames(1);
+        core_wait(40);
+      end
+      core_wait(600);
+      credit_budget = -1;
+      wait_capture(cap, 20000);
+      capture_status(cap, short_of ? 0 : 1, short_of ? "one frame short of the oldest channel's guard" :
+                     "guard on the oldest channel's first overwritten sample");
+    end
+
+    // ring writes that land while a trigger on the oldest edge is decided
+    send_length(2);
+    ing_idle(20);
+    held = next_sample;
+    ing_word(header(0, held));
+    for (int w = 0; w < 31; w++)
+      ing_word(payload_word(0));
+    ing_idle(1);
+    for (int point = 0; point < 36; point++) begin
+      bit accept;
+      int expected;
+      int variant;
+      int offset;
+      bit [23:0] t;
+      variant = point % 3;
+      offset = point / 3;
+      if (variant == 2)
+        t = held - 24'd508 + 24'd15;
+      else
+        t = held - 24'd1 - 24'(variant == 1 ? 509 : 508) + 24'd15;
+      @(negedge ing_clk);
+      fork
+        begin
+          core_wait(variant == 2 ? offset + 8 : offset);
+          trigger(trigger_word(t, 16'd0, 0, 8'(8'h80 + point)), accept, expected);
+        end
+        begin
+          ing_word(payload_word(0));
+          ing_word(header(0, held + 24'd1));
+          ing_word(payload_word(0));
+          ing_idle(1);
+        end
+      join
+      if (variant == 1 && accept)
+        report_error($sformatf("trigger at d = 509 accepted with word 31 landing %0d cycles on", offset));
+      if (variant == 2 && !accept)
+        report_error($sformatf("trigger at d = 508 refused with word 0 landing %0d cycles on", offset));
+      if (accept) begin
+        cap = model.last_capture();
+        wait_capture(cap, 20000);
+        capture_status(cap, 0, "capture decided while the ring was written");
+      end
+      for (int w = 1; w < 32; w++)
+        ing_word(payload_word(0));
+      held = held + 24'd2;
+      ing_word(header(0, held));
+      for (int w = 0; w < 31; w++)
+        ing_word(payload_word(0));
+      ing_idle(1);
+    end
+    ing_word(payload_word(0));
+    ing_idle(1);
+    next_sample = held + 24'd1;
+
+    // the writer overtakes the oldest live sample of a capture that reads 494 samples behind it, and the
+    // trigger phase is swept over the cycles in which the guard's write meets a read of bank 0.
+    credit_window = 32;
+    send_length(30);
+    ing_idle(20);
+    for (int phase = 66; phase < 78; phase++) begin
+      bit [23:0] t;
+      t = newest() - 24'd494 + 24'd15;
+      fork
+        send_frames(50);
+        begin
+          core_wait(phase);
+          start_capture(trigger_word(t, 16'd0, 0, 8'(phase)), "capture that the writer overtakes", cap);
+        end
+      join
+      wait_capture(cap, 20000);
+      capture_status(cap, 1, "writer overtakes the oldest live sample");
+    end
   endtask
 
   // single and double errors through the diagnostic packet
@@ -1009,6 +1263,15 @@ module honfleur_drb_tb;
     send_frames(1);
     send_inversion(39'h1 << 38);
     send_frames(1);
+    send_inversion(39'h1 << 7);
+    send_inversion((39'h1 << 7) | (39'h1 << 12));
+    send_frames(1);
+    send_inversion((39'h1 << 20) | (39'h1 << 33));
+    send_inversion((39'h1 << 20) | (39'h1 << 33));
+    send_frames(1);
+    send_inversion(39'h1 << 1);
+    send_inversion(39'h1 << 30);
+    send_frames(1);
     send_frames(30);
     core_wait(60);
     start_capture(trigger_word(base + 24'd4, 16'd100, 2, 8'h81), "capture over inverted words", cap);
@@ -1023,6 +1286,7 @@ module honfleur_drb_tb;
   task automatic run_triggers();
     honfleur_drb_capture cap;
     bit [63:0] words[$];
+    bit [15:0] zeros[64];
 
     start_up();
     load_set(0);
@@ -1072,6 +1336,27 @@ module honfleur_drb_tb;
     stop_stream();
     foreach (model.captures[i])
       wait_capture(model.captures[i], 20000);
+
+    // a delay table that completes while refused triggers follow each other takes effect between two of
+    // them, so the last one, which only the new K_max lets in, must be accepted.
+    for (int c = 0; c < 64; c++)
+      zeros[c] = 0;
+    fork
+      send_table(2, zeros);
+      begin
+        core_wait(150);
+        for (int i = 0; i < 60; i++)
+          trigger_queue.push_back(trigger_word(newest() - 24'd5, 16'd100, 3, 8'hB0));
+        trigger_queue.push_back(trigger_word(newest() - 24'd5, 16'd16000, 0, 8'hB1));
+      end
+    join
+    while (trigger_queue.size() > 0 || trigger_busy)
+      @(posedge core_clk);
+    if (!trigger_results[trigger_results.size() - 1])
+      report_error("trigger after a table committed between refused triggers was refused");
+    cap = model.last_capture();
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture on the new delay table");
   endtask
 
   // bad headers followed by payload that looks like configuration
