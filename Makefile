@@ -7,6 +7,7 @@ RUN ?= build/flow/main
 THREADS ?= 4
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) FLOW_RESULTS=$(abspath $(RUN))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl
+TIMING_COMMON = flow/settings.tcl flow/load_corners.tcl flow/reports.tcl $(SDC)
 
 # A stage runs again only when the content of its inputs changes: each stamp holds a hash of the
 # inputs and of the stamp before it, and is rewritten only when that hash differs.
@@ -22,10 +23,10 @@ define stage
 	env $(FLOW_ENV) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan stitch place image ci-flow early check-floorplan clean-flow FORCE
+.PHONY: floorplan pdn scan stitch place cts groute route shift-hold finish gds views image route-image ci-flow early check-floorplan clean-flow FORCE
 
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl)
+	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
 $(RUN)/pdn.stamp: $(RUN)/floorplan.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/pdn.tcl)
 $(RUN)/scan.stamp: $(RUN)/pdn.stamp FORCE
@@ -34,9 +35,20 @@ $(RUN)/stitch.stamp: $(RUN)/scan.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_stitch.tcl)
 $(RUN)/place.stamp: $(RUN)/stitch.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/place.tcl $(SDC))
+$(RUN)/cts.stamp: $(RUN)/place.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) flow/cts.tcl)
+$(RUN)/groute.stamp: $(RUN)/cts.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) flow/global_route.tcl)
+$(RUN)/route.stamp: $(RUN)/groute.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) flow/route.tcl)
+$(RUN)/shift.stamp: $(RUN)/route.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/shift_hold.tcl)
+$(RUN)/finish.stamp: $(RUN)/shift.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) flow/finish.tcl)
 
 $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call stage,flow/floorplan.tcl,1_floorplan)
+	$(call stage,flow/macro_tracks.tcl,1_macro_tracks)
 $(RUN)/2_pdn.odb: $(RUN)/pdn.stamp $(RUN)/1_floorplan.odb
 	$(call stage,flow/pdn.tcl,2_pdn)
 $(RUN)/3_scan.odb: $(RUN)/scan.stamp $(RUN)/2_pdn.odb
@@ -45,6 +57,44 @@ $(RUN)/4_stitch.odb: $(RUN)/stitch.stamp $(RUN)/3_scan.odb
 	$(call stage,flow/scan_stitch.tcl,4_stitch)
 $(RUN)/5_place.odb: $(RUN)/place.stamp $(RUN)/4_stitch.odb
 	$(call stage,flow/place.tcl,5_place)
+
+$(RUN)/6_1_cts.odb: $(RUN)/cts.stamp $(RUN)/5_place.odb
+	$(call stage,flow/cts.tcl,6_1_cts)
+
+$(RUN)/6_2_groute.odb: $(RUN)/groute.stamp $(RUN)/6_1_cts.odb
+	$(call stage,flow/global_route.tcl,6_2_groute)
+$(RUN)/6_3_route.odb: $(RUN)/route.stamp $(RUN)/6_2_groute.odb
+	$(call stage,flow/route.tcl,6_3_route)
+$(RUN)/6_4_shift.odb: $(RUN)/shift.stamp $(RUN)/6_3_route.odb
+	$(call stage,flow/shift_hold.tcl,6_4_shift)
+$(RUN)/6_final.odb: $(RUN)/finish.stamp $(RUN)/6_4_shift.odb
+	$(call stage,flow/finish.tcl,6_final)
+
+# The merge takes the kit's technology and cell LEFs by full path, since a technology file's LEF
+# paths count from the DEF's folder. The SRAMs ship without a layout and stay as their LEF abstract.
+KIT = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram_256x128.lef
+GDS_CELLS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_EMPTY = fakeram.*
+
+$(RUN)/6_final.gds: $(RUN)/6_final.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd lef_files="$(GDS_LEFS)" \
+	  -rd def_file=$(RUN)/6_final.def -rd gds_files="$(GDS_CELLS)" -rd top_name=$(TOP) \
+	  -rd allow_empty='$(GDS_EMPTY)' -rd out_file=$@ > $(RUN)/gds.log 2>&1 || { tail -20 $(RUN)/gds.log; exit 1; }
+	tail -1 $(RUN)/gds.log
+
+$(RUN)/6_final.png: $(RUN)/6_final.odb flow/route_image.tcl
+	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/route_image.tcl > $(RUN)/route_image.log 2>&1
+
+# hand-off views, one corner a session, so that no corner's view takes another's delays
+VIEW_CORNERS = SS TT FF
+VIEW_ENV = $(FLOW_ENV) MODE_SDCS="$(abspath $(MODE_SDCS))"
+
+$(RUN)/views/$(TOP)_%.lib: $(RUN)/6_final.odb flow/views.tcl $(MODE_SDCS)
+	mkdir -p $(RUN)/views
+	env $(VIEW_ENV) VIEW_CORNER=$* $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(RUN)/views/$*.log 2>&1 \
+	  || { tail -20 $(RUN)/views/$*.log; exit 1; }
 
 $(RUN)/5_place.png: $(RUN)/5_place.odb flow/image.tcl
 	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(RUN)/image.log 2>&1
@@ -55,6 +105,14 @@ scan: $(RUN)/3_scan.odb
 stitch: $(RUN)/4_stitch.odb
 place: $(RUN)/5_place.odb $(RUN)/5_place.png
 image: $(RUN)/5_place.png
+cts: $(RUN)/6_1_cts.odb
+groute: $(RUN)/6_2_groute.odb
+route: $(RUN)/6_3_route.odb
+shift-hold: $(RUN)/6_4_shift.odb
+finish: $(RUN)/6_final.odb
+gds: $(RUN)/6_final.gds
+route-image: $(RUN)/6_final.png
+views: $(foreach corner,$(VIEW_CORNERS),$(RUN)/views/$(TOP)_$(corner).lib)
 
 # Through global placement, with each mode's constraints read on the stitched design. The floorplan
 # stops on an illegal macro and the grid on an unconnected supply; this adds unconstrained endpoints
@@ -80,3 +138,7 @@ clean-flow:
 	rm -rf $(RUN)
 
 FORCE:
+
+include model/model.mk
+include scripts/checks.mk
+include ci.mk

@@ -33,6 +33,8 @@ set banks_per_row 4
 set bank_channel 4.32
 set bank_end_margin 6.48
 set macro_halo 1.08
+set macro_pin_layer M4
+set macro_access_layer M5
 set channel_mouth_depth 3.24
 set tap_block_gap 0.0
 set trigger_pin_span 24.0
@@ -104,3 +106,29 @@ set setup_margin 0.0
 set signal_wire_layer M3
 set clock_wire_layer M5
 set placement_image_resolution 0.25
+
+# clock tree
+# Clock nets route on M4 to M7, the layers whose resistance the tree's estimates take.
+set clock_tree_layers {M4 M7}
+set port_buffer BUFx4_ASAP7_75t_L
+set timing_corners {SS FF}
+set fast_corner FF
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_delay_buffer BUFx8_ASAP7_75t_SL
+set cts_max_skew 40
+set cts_max_slew 65
+set crossing_clock_tolerance 10
+set macro_clock_lead 30
+set repeater_distance 60
+set repeater_delay 25
+set cts_setup_margin 10
+set hold_margin 5
+
+# routing
+set route_thread_count 8
+set groute_setup_margin 5
+set route_hold_margin 2
+set droute_end_iteration 64
+set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set route_image_resolution 0.25

@@ -1,0 +1,186 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $results_dir/5_place.odb
+read_sdc $::env(FLOW_SDC)
+source $rc_script
+set_wire_rc -signal -layer $signal_wire_layer
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_layers -]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set slow [lindex $timing_corners 0]
+
+# port buffers, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
+# Clock gates take the fast threshold voltage of the tree's buffers, so that a gated branch costs
+# no more insertion delay than a free one.
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_L $name]} {
+    $inst swapMaster [$db findMaster [string range $name 0 end-1]SL]
+  }
+}
+
+# The SRAM clock pins leave the clock net while the tree is built, or the tree builder would give
+# the macros a branch of their own, far ahead of the registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
+estimate_parasitics -placement
+set report [open $results_dir/cts.rpt w]
+puts $report "tree"
+write_clock_report $report $timing_corners
+
+proc mean_arrival {pins corner} {
+  return [lindex [arrival_spread $pins $corner] 1]
+}
+
+# ing_clk padded at its root until it meets core_clk at the crossing registers
+set crossing [crossing_pins]
+set root_net [[$block findBTerm ing_clk] getNet]
+for {set step 0} {$step < 24} {incr step} {
+  set gap [expr {[mean_arrival [dict get $crossing core_clk] $slow] - [mean_arrival [dict get $crossing ing_clk] $slow]}]
+  puts [format "ing_clk root: core_clk arrives %.1f ps after ing_clk at the crossing registers" $gap]
+  if {$gap < $crossing_clock_tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -net [$root_net getName] -buffer_name ing_clk_delay
+  estimate_parasitics -placement
+}
+
+# Free nets of the core tree, those ahead of every clock gate, are the places where a macro can hang.
+proc free_tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[free_tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Each macro hangs on the nearest free net of the core tree, behind buffers that bring its clock to
+# a little ahead of the registers' mean arrival: its inputs then need little hold padding at the
+# fast corner, and its read data gain that much setup time.
+set register_mean [mean_arrival [register_clock_pins core_clk] $slow]
+set target [expr {$register_mean - $macro_clock_lead}]
+set candidates {}
+foreach net [free_tree_nets [[$block findBTerm core_clk] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set sink_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend candidates [list $net [lrange [$iterm getAvgXY] 1 2] [clock_arrival $sink_pin $slow core_clk]]
+    }
+  }
+}
+
+# A macro's branch starts at the tree's sink nearest to the macro that leaves time for a buffer
+# every repeater_distance along the way, so that the tree net takes no long wire and its registers
+# keep their arrival.
+proc microns {point} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]
+}
+foreach iterm $macro_clock_pins {
+  set macro_point [lrange [$iterm getAvgXY] 1 2]
+  lassign [microns $macro_point] x y
+  set best ""
+  set nearest ""
+  foreach candidate $candidates {
+    lassign $candidate net point arrival
+    lassign [microns $point] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    set repeaters [expr {int($distance / $repeater_distance) + 1}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [list $net $sink_x $sink_y $repeaters]
+      set nearest_distance $distance
+    }
+    if {$arrival + $repeaters * $repeater_delay <= $target && ($best eq "" || $distance < $best_distance)} {
+      set best [list $net $sink_x $sink_y $repeaters]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best $nearest
+  }
+  lassign $best net sink_x sink_y repeaters
+  $iterm connect $net
+  set inst_name [[$iterm getInst] getName]
+  set pin [get_pins $inst_name/clk]
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set share [expr {$index / double($repeaters)}]
+    set location [list [expr {$sink_x + $share * ($x - $sink_x)}] [expr {$sink_y + $share * ($y - $sink_y)}]]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -buffer_name macro_clock_delay -location $location
+  }
+  estimate_parasitics -placement
+  for {set step 0} {$step < 24} {incr step} {
+    set arrival [clock_arrival $pin $slow core_clk]
+    if {$arrival >= $target - $crossing_clock_tolerance} {
+      break
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pin -buffer_name macro_clock_delay -location [list $x $y]
+    estimate_parasitics -placement
+  }
+  puts [format "macro %s clock at %.1f ps against registers at %.1f ps" $inst_name $arrival $register_mean]
+}
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts $report "before repair"
+write_clock_report $report $timing_corners
+write_timing_report $report $slow $fast_corner
+
+# repair at the slow and the fast corner
+repair_timing -setup -setup_margin $cts_setup_margin
+set before_hold [lsort [instance_names]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells {}
+foreach name [instance_names] {
+  if {[lsearch -exact -sorted $before_hold $name] < 0} {
+    lappend hold_cells $name
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts $report "after repair"
+write_clock_report $report $timing_corners
+write_timing_report $report $slow $fast_corner
+set cell_area [standard_cell_area]
+set hold_area [instance_area $hold_cells]
+puts $report [format "hold_cells %d hold_area_um2 %.1f standard_cell_area_um2 %.1f hold_share_pct %.2f" \
+  [llength $hold_cells] $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
+close $report
+
+set handle [open $results_dir/hold_cells_cts.txt w]
+puts $handle [join $hold_cells \n]
+close $handle
+
+write_db $results_dir/6_1_cts.odb
+write_def $results_dir/6_1_cts.def

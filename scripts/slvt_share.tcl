@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] read_layout.tcl]
+
+set def $::env(OWN_DEF)
+set limit_pct $::env(SLVT_SHARE_LIMIT_PCT)
+set block [read_layout $def]
+
+# share of standard-cell instances, fill, decap and taps aside
+set total 0
+set slvt 0
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![is_standard_cell $master]} {
+    continue
+  }
+  incr total
+  switch -regexp -- [$master getName] {
+    {_ASAP7_75t_SL$} {incr slvt}
+    {_ASAP7_75t_L$} {}
+    default {lappend unknown [$master getName]}
+  }
+}
+if {$total == 0 || [llength $unknown]} {
+  puts "slvt_share FAIL [llength [lsort -unique $unknown]] cells of unknown flavour ([lrange [lsort -unique $unknown] 0 4]) or no cells in $def"
+  exit 1
+}
+
+set share [expr {100.0 * $slvt / $total}]
+set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
+puts [format "slvt_share %.2f %% of %d standard-cell instances (%d SLVT) limit %s %% %s (%s)" \
+  $share $total $slvt $limit_pct $verdict [file tail $def]]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
