@@ -130,3 +130,30 @@ Second review
        at the distances that their lengths declare.
      - ``resync`` (payload holding well-formed scale and delay headers at the resynchronization point; the outputs
        keep the right scales)
+
+Findings from the first full pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13
+     - The macros' signal pins are 24 nm M4 squares on one edge. Rotated 90 degrees, that edge runs along M4's
+       preferred direction inside the macro's full M4 obstruction, so no legal access exists and the router
+       leaves about 1,600 markers there.
+     - serious
+     - Open. The floorplan needs unrotated tap macros in a slightly taller band and an access scheme for the banks;
+       this changes the plan and needs the same review.
+     - sign-off routing, drc and lvs checks, run r03 (failing)
+   * - R14
+     - Chains stitched by location hop between clock domains often, and every hop carries 60 ps of hold
+       uncertainty in shift, so shift hold took about 19,000 delay cells: 17.3% of cell area against 8%.
+     - serious
+     - Open. Chains kept within one domain where possible, with one lockup latch at each change.
+     - hold-cell share script, run r03 (failing)

@@ -10,4 +10,5 @@ run   record                      stage reached       WNS      TNS      hold    
 ====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
 r01   First synthesis             synthesis           -142     -2480    +14       n/a       n/a    9,735
 r02   Scan data inputs in func    placement           +55.5    0        n/a       0         n/a    12,709
+r03   First full pass             GDS, sign-off       +16.1    0        +1.6      0         ~1600  15,914
 ====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
