@@ -130,6 +130,19 @@ Second review
        at the distances that their lengths declare.
      - ``resync`` (payload holding well-formed scale and delay headers at the resynchronization point; the outputs
        keep the right scales)
+   * - S3
+     - A trigger on set 2 is presented in cycle 1 and the core sees a new load of set 2 start in cycle 2. Checked
+       only early, the set would pass, the load would be taken because the set is not in use yet, and the capture
+       accepted at the handshake would read taps that the load is writing. A sample-index gap seen in cycle 2 would
+       likewise find no capture to abort, and the capture would run on the restarted window.
+     - serious
+     - The set and the window are read in the decision cycle, the one before the handshake, so a load start or
+       restart that the core sees up to it refuses the trigger. From the handshake on, the set is in use and such
+       a load is dropped and counted, and a restart aborts the capture with status 2. The specification gives the
+       cycle in which the core sees each event, counted from the ingest port.
+     - ``reload`` (load start seen in cycles -4 to 11), ``restart`` (forward gap and backward step seen in
+       cycles -5 to 10) and ``reset_ing`` (ingest reset seen in cycles -5 to 10), each refused up to cycle 5 and
+       accepted from cycle 6, passing; the read pipeline model
 
 Findings from the first full pass
 ---------------------------------

@@ -57,10 +57,11 @@ out_valid, out_data, out_ctrl (output)      out_clk     1.15 ns          -0.04 n
 out_credit (input)                          out_clk     1.15 ns          0.04 ns
 scan_in, scan_en (input, shift mode)        scan clock  2.0 ns           0.5 ns
 scan_out (output, shift mode)               scan clock  2.0 ns           0 ns
-core_rst_n, ing_rst_n, out_rst_n            none        asynchronous, synchronized inside
+core_rst_n, ing_rst_n, out_rst_n            none        none             none
 ==========================================  ==========  ===============  ===============
 
-An output delay of -0.04 ns means that the receiver needs the data held 40 ps after its clock edge.
+The reset ports are asynchronous and enter a synchronizer in their own domain. An output delay of -0.04 ns
+means that the receiver needs the data held 40 ps after its clock edge.
 
 Ingest stream
 -------------
@@ -79,16 +80,16 @@ bits     field      value
 23:0     argument   by type; bits marked zero must be zero
 =======  =========  =================================================
 
-====  ===================  ========  ================================================================
-type  packet               payload   argument
-====  ===================  ========  ================================================================
-0     data frame           32        [23:0] sample index S
-1     tap segment          16        [9:8] tap set, [5:0] channel; [23:10] and [7:6] zero
-2     delay table          64        zero
-3     scale table          64        zero
-4     capture length       0         [15:0] N; [23:16] zero
-5     diagnostic inversion 1         [6:0] inversion mask bits 38:32; [23:7] zero
-====  ===================  ========  ================================================================
+====  ====================  ========  ================================================================
+type  packet                payload   argument
+====  ====================  ========  ================================================================
+0     data frame            32        [23:0] sample index S
+1     tap segment           16        [9:8] tap set, [5:0] channel; [23:10] and [7:6] zero
+2     delay table           64        zero
+3     scale table           64        zero
+4     capture length        0         [15:0] N; [23:16] zero
+5     diagnostic inversion  1         [6:0] inversion mask bits 38:32; [23:7] zero
+====  ====================  ========  ================================================================
 
 A header is well-formed when its sync field is 4'b1010, its type is 0 to 5, and its zero bits are zero. Types 6
 to 15 are not well-formed.
@@ -228,12 +229,41 @@ A = min(newest - start, 508) and d = newest - (t_min - 15), the trigger is accep
 Otherwise it is refused. Condition 5 asks that the oldest sample the capture needs, t_min - 15, is still in the
 ring with two sample times of margin, and that it is no more than one ring depth ahead of the writer. The state
 is read between the first presentation and the handshake: ``newest`` and the window's span once, early, and
-whether a capture runs, the set is loaded, the window is empty and the output is in reset in the cycle before the
-handshake. A test that places a
-trigger on the edge of condition 5 must keep ``newest`` unchanged over those cycles. A window restart, or the
-output domain entering reset, after the state is read and before the handshake cycle refuses the trigger. One in
-the handshake cycle itself ends the new capture at once, as it would end a running one. So a capture never runs on
-a window or an output that changed under its decision.
+whether a capture runs, the set is loaded, the window is empty and the output is in reset in the decision cycle,
+which is the cycle before the handshake. A test that places a trigger on the edge of condition 5 must keep
+``newest`` unchanged over those cycles. The output domain entering reset refuses the trigger if the core sees it
+by the decision cycle, and ends the new capture at once if the core sees it in the handshake cycle, as it would
+end a running one. Tap loads and window restarts are ordered against the decision in the same way, as the next
+section states. So a capture never runs on taps, a window or an output that changed under its decision.
+
+Loads and restarts during the decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from the trigger's first presentation as cycle 1, so cycle 0 is the cycle before it. A trigger
+is refused if the core sees the start of a load of the trigger's tap set, or a restart of the valid window, in
+any cycle from cycle 1 up to and including the decision cycle (cycle 5 when the handshake comes in cycle 6). One
+seen before cycle 1 refuses it through conditions 2 and 3 for as long as the load runs or the window stays
+empty. If the trigger is accepted, a load of its set whose start the core sees in the handshake cycle or later
+meets the set in use, so it is dropped whole and counted, and the capture keeps its taps. A restart that the core
+sees in the handshake cycle or later aborts the capture with status 2.
+
+Because ``ing_clk`` is aligned with ``core_clk``, the core sees each of these events a fixed number of core
+cycles after the ``ing_clk`` edge behind it. When that edge ends cycle j, the event is seen in the cycle below.
+
+===================================  ==========================================================  ===========
+event                                ``ing_clk`` edge                                            seen in
+===================================  ==========================================================  ===========
+load start                           the edge that takes tap h_3, payload word 3 of the load's   cycle j + 6
+                                     first segment
+window restart by a data frame       the edge that takes the frame's payload word 0              cycle j + 8
+window restart by ``ing_rst_n``      the second edge after ``ing_rst_n`` falls, at which the     cycle j + 7
+                                     reset takes effect
+===================================  ==========================================================  ===========
+
+The core takes tap words four at a time, and it sees a data frame start with the frame's first payload word, so
+neither event starts with its packet's header. With the handshake in cycle 6, a trigger is refused when tap h_3
+is taken at the edge that ends cycle -1 or earlier, when the restarting frame's word 0 is taken at the edge that
+ends cycle -3 or earlier, and when the ingest reset takes effect at the edge that ends cycle -2 or earlier.
 
 Capture
 -------
@@ -404,6 +434,8 @@ read of a sample not yet written               the visit waits until the sample'
 tap load into the set in use                   dropped whole and counted; the capture keeps its taps
 tap load into another set during a capture     applied
 trigger on a set that is being loaded          refused
+load of a trigger's set during its decision    refused if the core sees the load start by the decision cycle,
+                                               else the load is dropped whole and counted
 delay or scale table during a capture          takes effect when the capture's trailer is written
 capture length during a capture                takes effect at the next accepted trigger
 trigger during a capture                       refused
@@ -412,4 +444,6 @@ trigger while ingest or output is in reset     refused (window empty, output in 
 credit starvation                              the capture waits for room; if the writer catches the oldest live
                                                sample meanwhile, the guard aborts it
 valid-window restart during a capture          the capture aborts (status 2)
+window restart during a trigger decision       refused if the core sees the restart by the decision cycle, else
+                                               the capture aborts (status 2)
 =============================================  =====================================================================

@@ -74,11 +74,15 @@ at -5.
 Read pipeline model
 -------------------
 
-The pipeline model follows one capture from its handshake, one core cycle per transition. In each cycle the
-inputs are whether a ring word is written (at most one every 4 cycles), where a new frame starts (its own
-continuation, a gap or a backward step, once per run) and whether the output queue has room for a visit. The
-start states cover every distance of condition 5, every pair of delays, 0 to 3 ring words written past
-``newest`` before the handshake, and every phase of the write spacing.
+The pipeline model follows one trigger from its first presentation, and then its capture from the handshake,
+one core cycle per transition. In each of the five cycles up to and including the decision, the core may see a
+load of the trigger's set start and a frame start that restarts the window, and the decision refuses the trigger
+if either was seen. A load may also start in the handshake cycle, where it meets the set in use and is dropped,
+and a visit fails if a load is writing the capture's taps. In each cycle of the capture the inputs are whether a
+ring word is written (at most one every 4 cycles), where a new frame starts (its own continuation, a gap or a
+backward step, once per run) and whether the output queue has room for a visit. The start states cover every
+distance of condition 5, every pair of delays, 0 to 3 ring words written past ``newest`` before the handshake,
+and every phase of the write spacing.
 
 =====================  =====================================================================================
 stage                  behaviour
@@ -107,8 +111,11 @@ is read.
 What the models leave out
 -------------------------
 
-- Tap sets, tap loads and condition 2 of the accept rule, SEC-DED, configuration tables and the capture length
-  packet.
+- Tap sets and tap loads, except for the start of one load of the trigger's set in the pipeline model, during
+  the decision or in the handshake cycle, which stands for condition 2 of the accept rule there. SEC-DED,
+  configuration tables and the capture length packet.
+- In the pipeline model, ring writes during the decision other than a restart, which the start states stand for.
+  The restart's word is not held to the write spacing.
 - The filter arithmetic: a result is a token that carries its step, channel and whether a wrong word went into
   it.
 - Credits and the output queue's depth: the receiver takes each word as it is written, and output room is a free
@@ -132,7 +139,7 @@ Both models pass with the rules as decided below.
 model                  states        rules fired      time      result
 =====================  ============  ===============  ========  =========================================
 ring_messages          6,495,784     62,604,434       96-106 s  no error, liveness holds, no deadlock
-read_pipeline          9,447         30,572           < 1 s     no error, invariant holds
+read_pipeline          14,518        43,489           < 1 s     no error, invariant holds
 =====================  ============  ===============  ========  =========================================
 
 Times are wall-clock with two threads. The message model's time includes its liveness check.
@@ -301,6 +308,12 @@ no refusal at the handshake (finding 3)                ring_messages   wrong sam
                                                                        backward steps only, trailer outside a
                                                                        capture (C3b)
 read registered a cycle before its bank (finding 4)    read_pipeline   write delayed a visit (P1), 1,210 states
+set and window read in cycle 2 of the decision         read_pipeline   slot overwritten while needed, after a
+                                                                       restart in cycle 5, 8,590 states; with
+                                                                       restarts left out, taps written under a
+                                                                       capture, 4,650 states
+set in use only from the cycle after the handshake     read_pipeline   taps written under a capture, after a load
+                                                                       in the handshake cycle, 6,079 states
 guard step from the prefetched read (rule R9)          read_pipeline   no error, 10,783 states
 =====================================================  ==============  ===========================================
 

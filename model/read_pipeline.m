@@ -16,6 +16,14 @@ const
   -- the next visit's read reaches its bank in the first cycle of the visit in progress, not a cycle later
   REQUEST_IN_VISIT_CYCLE: true;
 
+  -- cycle 1 is the trigger's first presentation, the decision comes in cycle 5 and the handshake in cycle 6
+  DECISION_CYCLE: 5;
+
+  -- seeded faults: the set and window state taken from cycle 2 instead of the decision cycle, and the set in
+  -- use only from the cycle after the handshake
+  DECIDE_ON_EARLY_STATE: false;
+  IN_USE_AFTER_HANDSHAKE: false;
+
 type
   sample_t: 0..MODULUS-1;
   offset_t: -MODULUS..MODULUS;
@@ -40,7 +48,8 @@ type
     word: ring_word_t;
   end;
 
-  capture_state_t: enum { CAP_RUN, CAP_DONE, CAP_ABORTED };
+  capture_state_t: enum { CAP_DECIDE, CAP_RUN, CAP_DONE, CAP_ABORTED, CAP_REFUSED };
+  decision_t: 1..DECISION_CYCLE;
 
 var
   -- one bank per channel
@@ -59,6 +68,16 @@ var
   start: array [channel_t] of sample_t;
   oldest: sample_t;
   capture: capture_state_t;
+
+  -- trigger decision, the trigger's tap set and the valid window as the core sees them
+  decision_cycle: decision_t;
+  set_loaded: boolean;
+  window_nonempty: boolean;
+  early_loaded: boolean;
+  early_nonempty: boolean;
+  load_used: boolean;
+  taps_written: boolean;
+  handshake_cycle: boolean;
 
   -- request register and read pipeline
   request_valid: boolean;
@@ -125,6 +144,32 @@ begin
   on_time := false;
 end;
 
+procedure clear_decision();
+begin
+  undefine decision_cycle;
+  undefine set_loaded;
+  undefine window_nonempty;
+  undefine early_loaded;
+  undefine early_nonempty;
+end;
+
+procedure end_run();
+begin
+  undefine load_used;
+  undefine taps_written;
+  undefine handshake_cycle;
+  undefine frame_sample;
+  undefine frame_word;
+  undefine start;
+  undefine oldest;
+  undefine ring;
+  undefine newest;
+  undefine since_write;
+  frame_open := false;
+  undefine epoch;
+  undefine fault_used;
+end;
+
 procedure next_position(var step: step_t; var channel: channel_t);
 begin
   if channel = CHANNELS-1 then
@@ -135,12 +180,74 @@ begin
   endif;
 end;
 
--- one core cycle; the inputs are whether a ring word arrives, where a new frame goes, and output room
-ruleset write: 0..3; room: boolean do
+-- One cycle of the trigger decision, in which the core may see a load of the trigger's set start and a frame
+-- start that restarts the window. Other ring writes before the handshake are in the start states, and the
+-- restart's word is not held to the write spacing.
+ruleset load: boolean; restart: 0..2 do
+  rule "decision cycle"
+    capture = CAP_DECIDE
+    & (!load | !load_used)
+    & (restart = 0 | (!frame_open & !fault_used))
+  ==>
+    var s: sample_t;
+    var accept: boolean;
+  begin
+    if load then
+      load_used := true;
+      set_loaded := false;
+      taps_written := true;
+    endif;
+
+    if restart > 0 then
+      if restart = 1 then
+        s := shift(newest, 2);
+      else
+        s := shift(newest, -1);
+      endif;
+      fault_used := true;
+      epoch := epoch + 1;
+      window_nonempty := false;
+      ring[s % SLOTS][0].sample := s;
+      ring[s % SLOTS][0].epoch := epoch;
+      frame_open := true;
+      frame_sample := s;
+      frame_word := 1;
+    endif;
+
+    if DECIDE_ON_EARLY_STATE & decision_cycle = 2 then
+      early_loaded := set_loaded;
+      early_nonempty := window_nonempty;
+    endif;
+
+    if decision_cycle = DECISION_CYCLE then
+      if DECIDE_ON_EARLY_STATE then
+        accept := early_loaded & early_nonempty;
+      else
+        accept := set_loaded & window_nonempty;
+      endif;
+      clear_decision();
+      if accept then
+        capture := CAP_RUN;
+        handshake_cycle := true;
+      else
+        abort_reads();
+        capture := CAP_REFUSED;
+        end_run();
+      endif;
+    else
+      decision_cycle := decision_cycle + 1;
+    endif;
+  endrule;
+endruleset;
+
+-- one core cycle; the inputs are whether a ring word arrives, where a new frame goes, output room, and in the
+-- handshake cycle a load of the capture's set (later loads are dropped in the same way)
+ruleset write: 0..3; room: boolean; load: boolean do
   rule "core cycle"
     capture = CAP_RUN
     & (write = 0 | since_write = WRITE_SPACING-1)
     & (write < 2 | (!frame_open & !fault_used))
+    & (!load | (handshake_cycle & !load_used))
   ==>
     var s: sample_t;
     var w: channel_t;
@@ -154,6 +261,14 @@ ruleset write: 0..3; room: boolean do
   begin
     writing := write > 0;
     newest_next := newest;
+
+    -- the set is in use from the handshake, so a load that starts now is dropped
+    if load then
+      load_used := true;
+      if IN_USE_AFTER_HANDSHAKE then
+        taps_written := true;
+      endif;
+    endif;
 
     -- write port, window and guard, all in the write's cycle
     if writing then
@@ -205,6 +320,9 @@ ruleset write: 0..3; room: boolean do
           x := sample_of(visit_step, visit_channel);
           if decoded.word.sample != x | decoded.word.epoch != 0 then
             error "visit used a stale or overwritten word";
+          endif;
+          if taps_written then
+            error "visit used taps that a load is writing";
           endif;
           clear_stage(decoded);
           on_time := false;
@@ -301,27 +419,24 @@ ruleset write: 0..3; room: boolean do
     endif;
 
     newest := newest_next;
+    if handshake_cycle then
+      handshake_cycle := false;
+      if !taps_written then
+        undefine load_used;
+      endif;
+    endif;
     if capture != CAP_RUN then
-      undefine frame_sample;
-      undefine frame_word;
-      undefine start;
-      undefine oldest;
-      undefine ring;
-      undefine newest;
-      undefine since_write;
-      frame_open := false;
-      undefine epoch;
-      undefine fault_used;
+      end_run();
     endif;
   endrule;
 endruleset;
 
 rule "capture over"
-  capture != CAP_RUN
+  capture = CAP_DONE | capture = CAP_ABORTED | capture = CAP_REFUSED
 ==>
 endrule;
 
--- a capture just accepted, at every edge of the accept rule, with up to one frame written in part
+-- a trigger just presented, at every edge of condition 5, with up to one frame written in part
 ruleset distance: distance_t; d0: delay_t; d1: delay_t; written: 0..CHANNELS+1; spacing: spacing_t do
   startstate
     newest := 0;
@@ -356,7 +471,15 @@ ruleset distance: distance_t; d0: delay_t; d1: delay_t; written: 0..CHANNELS+1; 
     endif;
     start[0] := shift(oldest, HISTORY + (d0 > d1 ? d0 : d1) - d0);
     start[1] := shift(oldest, HISTORY + (d0 > d1 ? d0 : d1) - d1);
-    capture := CAP_RUN;
+    capture := CAP_DECIDE;
+    decision_cycle := 1;
+    set_loaded := true;
+    window_nonempty := true;
+    undefine early_loaded;
+    undefine early_nonempty;
+    load_used := false;
+    taps_written := false;
+    undefine handshake_cycle;
 
     request_valid := true;
     request_step := 0;

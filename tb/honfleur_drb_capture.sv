@@ -24,6 +24,7 @@ package honfleur_drb_capture_pkg;
     bit trailer_seen;
     int data_seen;
     int trailer_status;
+    int trailer_dropped;
     longint first_word_at[$];
 
     function new(int id);
@@ -35,6 +36,7 @@ package honfleur_drb_capture_pkg;
       trailer_seen = 0;
       data_seen = 0;
       trailer_status = -1;
+      trailer_dropped = -1;
     endfunction
 
     function bit [63:0] header_word();

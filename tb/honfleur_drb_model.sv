@@ -33,6 +33,13 @@ package honfleur_drb_model_pkg;
     // output cycles after a reset in which words already sent may still appear
     int reset_grace = 12;
 
+    // Core cycles from the ingest edge that takes a word to the cycle in which the core sees its effect. The
+    // ingest reset is counted from the edge at which this model is told of it, one ingest cycle after the reset
+    // takes effect.
+    int load_seen_delay = 6;
+    int frame_restart_delay = 8;
+    int reset_restart_delay = 3;
+
     int errors;
     int ambiguous_triggers;
     bit verbose;
@@ -78,6 +85,12 @@ package honfleur_drb_model_pkg;
     bit load_active;
     int load_set;
     int load_last;
+    longint load_begun_at;
+    longint load_seen_at;
+    bit load_was_loaded;
+    bit first_segment;
+    bit signed [15:0] saved_tap_i[64][16];
+    bit signed [15:0] saved_tap_q[64][16];
     bit segment_write;
     int segment_set;
     int segment_channel;
@@ -97,6 +110,9 @@ package honfleur_drb_model_pkg;
 
     // last window restart, and the window it ended
     longint restart_at;
+    longint restart_seen_at;
+    bit restart_frame_pending;
+    bit restart_was_nonempty;
     int restart_from_epoch;
 
     // captures
@@ -137,7 +153,13 @@ package honfleur_drb_model_pkg;
       core_reset_end_at = -1000000;
       out_in_reset = 0;
       restart_at = -1000000;
+      restart_seen_at = -1000000;
+      restart_frame_pending = 0;
+      restart_was_nonempty = 0;
       restart_from_epoch = 0;
+      load_begun_at = -1000000;
+      load_seen_at = -1000000;
+      first_segment = 0;
       foreach (set_changed_at[i])
         set_changed_at[i] = -1000000;
       reset_core_state(-1000000);
@@ -293,7 +315,7 @@ package honfleur_drb_model_pkg;
           frame_void = core_in_reset;
           if (!core_in_reset && nonempty && packet_arg != newest + 24'd1) begin
             note($sformatf("window restart at sample %06h after %06h", packet_arg, newest));
-            restart_window(now);
+            restart_window(now, 0);
           end
           frame_key = store_key(epoch, frame_sample);
         end
@@ -366,6 +388,11 @@ package honfleur_drb_model_pkg;
 
       if (w == 0)
         guard_check(now, frame_sample);
+      if (w == 0 && restart_frame_pending) begin
+        restart_frame_pending = 0;
+        restart_seen_at = now + frame_restart_delay;
+        note($sformatf("core sees the window restart in cycle %0d", restart_seen_at));
+      end
 
       if (store.exists(frame_key))
         frame = store[frame_key];
@@ -388,8 +415,12 @@ package honfleur_drb_model_pkg;
       end
     endfunction
 
-    function void restart_window(longint now);
+    // a restart by a frame is seen from the frame's first payload word, one by the ingest reset at once
+    function void restart_window(longint now, bit by_reset);
       restart_at = now;
+      restart_was_nonempty = nonempty;
+      restart_frame_pending = !by_reset;
+      restart_seen_at = by_reset ? now + reset_restart_delay : -1;
       restart_from_epoch = epoch;
       nonempty = 0;
       epoch++;
@@ -480,6 +511,7 @@ package honfleur_drb_model_pkg;
 
     function void segment_header(longint now, int set, int channel);
       segment_write = 0;
+      first_segment = 0;
       if (core_in_reset) begin
         packet_void = 1;
         return;
@@ -487,8 +519,10 @@ package honfleur_drb_model_pkg;
       check_item_time(now);
       segment_set = set;
       segment_channel = channel;
+      first_segment = channel == 0;
       if (channel == 0) begin
         cut_load(now);
+        load_seen_at = -1;
         if (in_use(set)) begin
           if (running == 2)
             fail($sformatf("bench: load of set %0d at cycle %0d near the end of the capture using it", set, now));
@@ -499,6 +533,10 @@ package honfleur_drb_model_pkg;
         load_active = 1;
         load_set = set;
         load_last = 0;
+        load_begun_at = now;
+        load_was_loaded = loaded[set];
+        saved_tap_i = tap_i[set];
+        saved_tap_q = tap_q[set];
         loaded[set] = 0;
         segment_write = 1;
         log_window(now);
@@ -515,6 +553,10 @@ package honfleur_drb_model_pkg;
       if (core_in_reset) begin
         segment_write = 0;
         return;
+      end
+      if (k == 3 && first_segment) begin
+        load_seen_at = now + load_seen_delay;
+        note($sformatf("core sees the load of set %0d start in cycle %0d", segment_set, load_seen_at));
       end
       if (!segment_write)
         return;
@@ -572,7 +614,7 @@ package honfleur_drb_model_pkg;
       mask_pending = 0;
       if (!core_in_reset) begin
         cut_load(now);
-        restart_window(now);
+        restart_window(now, 1);
       end
     endfunction
 
@@ -676,6 +718,23 @@ package honfleur_drb_model_pkg;
         views.push_back(view);
       end
 
+      // A load of the trigger's set or a window restart that the core sees by the decision cycle refuses the
+      // trigger. One that it sees later leaves the state of the decision as it was before the event.
+      if (load_active && load_set == word[41:40]) begin
+        if (load_seen_at >= 0 && load_seen_at <= handshake - 1)
+          return 0;
+        foreach (views[j])
+          if (views[j].at >= load_begun_at)
+            views[j].loaded[load_set] = load_was_loaded;
+      end
+      if (!restart_frame_pending && restart_seen_at <= handshake - 1 && restart_seen_at >= first - latency &&
+          !nonempty)
+        return 0;
+      if (restart_frame_pending || restart_seen_at >= handshake)
+        foreach (views[j])
+          if (views[j].at >= restart_at)
+            views[j].nonempty = restart_was_nonempty;
+
       accepted = 0;
       refused = 0;
       foreach (runs[i])
@@ -720,6 +779,20 @@ package honfleur_drb_model_pkg;
       if (config_changed_at > handshake - latency || set_changed_at[word[41:40]] > handshake - latency)
         fail($sformatf("bench: configuration changed near the trigger at cycle %0d", handshake));
 
+      // a load of the set that the core sees start in the handshake cycle or later meets the set in use
+      if (load_active && load_set == word[41:40] && (load_seen_at < 0 || load_seen_at >= handshake)) begin
+        note($sformatf("load of set %0d dropped, its start seen after the decision", load_set));
+        tap_i[load_set] = saved_tap_i;
+        tap_q[load_set] = saved_tap_q;
+        loaded[load_set] = load_was_loaded;
+        foreach (window_log[i])
+          if (window_log[i].at >= load_begun_at)
+            window_log[i].loaded[load_set] = load_was_loaded;
+        load_active = 0;
+        segment_write = 0;
+        dropped++;
+      end
+
       cap = new(next_id++);
       cap.t = word[23:0];
       cap.dm = word[39:24];
@@ -750,7 +823,8 @@ package honfleur_drb_model_pkg;
       end
       running_capture = cap;
       log_capture(handshake, 1);
-      if (restart_at > first - latency && restart_at <= handshake) begin
+      if (restart_at <= handshake &&
+          (restart_at > first - latency || restart_frame_pending || restart_seen_at >= handshake)) begin
         note($sformatf("capture %0d accepted across a window restart", cap.id));
         cap.epoch = restart_from_epoch;
         cap.allowed = 3'b100;
@@ -945,6 +1019,7 @@ package honfleur_drb_model_pkg;
       uncorrectable = word[21:10];
       drops = word[9:2];
       cap.trailer_status = status;
+      cap.trailer_dropped = drops;
       note($sformatf("capture %0d trailer %016h status %0d steps %0d corrected %0d uncorrectable %0d dropped %0d",
                      cap.id, word, status, steps, corrected, uncorrectable, drops));
 

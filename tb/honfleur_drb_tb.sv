@@ -239,6 +239,8 @@ module honfleur_drb_tb;
   bit trigger_late;
   bit trigger_results[$];
   int trigger_expected[$];
+  longint trigger_firsts[$];
+  longint trigger_handshakes[$];
 
   always @(negedge core_clk) begin
     if (!trigger_busy) begin
@@ -275,6 +277,8 @@ module honfleur_drb_tb;
       expected = model.trigger(trigger_first, core_cycle, trig_data, trig_accept);
       trigger_results.push_back(trig_accept);
       trigger_expected.push_back(expected);
+      trigger_firsts.push_back(trigger_first);
+      trigger_handshakes.push_back(core_cycle);
       trigger_busy = 0;
     end
     else if (trigger_busy && trigger_cycles >= 6 && !trigger_late) begin
@@ -443,6 +447,46 @@ module honfleur_drb_tb;
     expected = trigger_expected[index];
   endtask
 
+  // a trigger whose first presentation and handshake the test needs, in core cycles of the bench
+  task automatic timed_trigger(input bit [63:0] word, output bit accept, output int expected, output longint first,
+                               output longint handshake);
+    int index;
+    index = trigger_results.size() + trigger_queue.size() + (trigger_busy ? 1 : 0);
+    trigger(word, accept, expected);
+    first = trigger_firsts[index];
+    handshake = trigger_handshakes[index];
+  endtask
+
+  // A load start or window restart that the core sees by the decision cycle, the one before the handshake,
+  // refuses the trigger. The sweeps meet every other condition, so one seen later leaves it accepted. Cycles
+  // count from the first presentation as cycle 1, and the cycle in which the core saw the event is returned.
+  function int decision_order(string what, longint seen_at, longint first, longint handshake, bit accept,
+                              int expected);
+    int seen;
+    int decision;
+    bit want;
+    seen = int'(seen_at - first) + 1;
+    decision = int'(handshake - first);
+    want = seen > decision;
+    if (accept != want || expected != int'(want))
+      report_error($sformatf("%s seen in cycle %0d, decision in cycle %0d: trig_accept %0d, model %0d, wanted %0d",
+                             what, seen, decision, accept, expected, want));
+    return seen;
+  endfunction
+
+  // every cycle from low to high swept, and the outcome of each
+  function void check_sweep(string what, bit hit[int], int low, int high);
+    string outcomes;
+    outcomes = "";
+    for (int cycle = low - 8; cycle <= high + 8; cycle++)
+      if (hit.exists(cycle))
+        outcomes = {outcomes, $sformatf(" %0d %s", cycle, hit[cycle] ? "accept" : "refuse")};
+    $display("%s sweep, cycle seen and outcome:%s", what, outcomes);
+    for (int cycle = low; cycle <= high; cycle++)
+      if (!hit.exists(cycle))
+        report_error($sformatf("%s sweep: no trigger with the event seen in cycle %0d", what, cycle));
+  endfunction
+
   // a trigger whose outcome the test states
   task automatic expect_trigger(input bit [63:0] word, input bit want, input string why);
     bit accept;
@@ -604,6 +648,7 @@ module honfleur_drb_tb;
   // ingest reset alone, mid-capture, mid-frame and mid-load
   task automatic run_reset_ing();
     honfleur_drb_capture cap;
+    bit reset_hits[int];
     bit [23:0] t;
     bit [23:0] first;
     bit [23:0] cut;
@@ -697,6 +742,40 @@ module honfleur_drb_tb;
     send_frames(12);
     wait_capture(cap, 20000);
     capture_status(cap, 0, "capture on set 2");
+
+    // an ingest reset that the core sees in each cycle around the decision
+    send_length(1);
+    ing_idle(20);
+    for (int offset = 22; offset >= 7; offset--) begin
+      bit accept;
+      int expected;
+      longint first;
+      longint handshake;
+      int seen;
+      bit [63:0] word;
+      word = trigger_word(newest() + 24'd17, 16'd0, 0, 8'(8'hE0 + offset));
+      @(negedge ing_clk);
+      fork
+        begin
+          core_wait(offset);
+          timed_trigger(word, accept, expected, first, handshake);
+        end
+        pulse_reset(0, 4);
+      join
+      seen = decision_order("ingest reset", model.restart_seen_at, first, handshake, accept, expected);
+      reset_hits[seen] = accept;
+      if (accept) begin
+        cap = model.last_capture();
+        wait_capture(cap, 20000);
+        capture_status(cap, 2, $sformatf("capture with an ingest reset seen in cycle %0d", seen));
+      end
+      ing_idle(4);
+      lock_parser();
+      send_length(1);
+      send_frames(1);
+      core_wait(40);
+    end
+    check_sweep("ingest reset", reset_hits, -3, 9);
   endtask
 
   // core reset alone
@@ -870,6 +949,7 @@ module honfleur_drb_tb;
   task automatic run_reload();
     honfleur_drb_capture first;
     honfleur_drb_capture cap;
+    bit load_hits[int];
 
     start_up();
     load_set(0);
@@ -919,6 +999,45 @@ module honfleur_drb_tb;
     ing_idle(20);
     wait_capture(cap, 40000);
     capture_status(cap, 0, "capture under 260 dropped loads");
+
+    // A load of the trigger's set whose tap h_3 reaches the core in each cycle from before the presentation to
+    // after the handshake. The refused triggers come first, so the accepted captures use the taps of the last
+    // load that went ahead.
+    send_length(1);
+    ing_idle(20);
+    for (int offset = 32; offset >= 17; offset--) begin
+      bit accept;
+      int expected;
+      longint first;
+      longint handshake;
+      int seen;
+      bit [63:0] word;
+      word = trigger_word(newest() - 24'd20, 16'd400, 2, 8'(8'hC0 + offset));
+      @(negedge ing_clk);
+      fork
+        begin
+          core_wait(offset);
+          timed_trigger(word, accept, expected, first, handshake);
+        end
+        load_set(2, 500 + 1000 * offset);
+      join
+      seen = decision_order("load of the trigger's set", model.load_seen_at, first, handshake, accept, expected);
+      load_hits[seen] = accept;
+      if (accept) begin
+        cap = model.last_capture();
+        wait_capture(cap, 20000);
+        capture_status(cap, 0, $sformatf("capture with a load seen in cycle %0d", seen));
+        if (cap.trailer_dropped != 1)
+          report_error($sformatf("load seen in cycle %0d after the accept: trailer counts %0d dropped loads", seen,
+                                 cap.trailer_dropped));
+        if (!model.loaded[2])
+          report_error("set 2 unloaded by a load that met the set in use");
+      end
+      else if (!model.loaded[2])
+        report_error($sformatf("load seen in cycle %0d before a refusal did not complete", seen));
+      ing_idle(20);
+    end
+    check_sweep("load", load_hits, -3, 9);
   endtask
 
   // window restarts mid-capture
@@ -1005,6 +1124,41 @@ module honfleur_drb_tb;
     $display("restart sweep: %0d triggers accepted and aborted, %0d refused", accepted, refused);
     if (accepted == 0 || refused == 0)
       report_error("the restart sweep did not cross the trigger decision");
+
+    // a forward gap, then a backward step, whose first word the core sees in each cycle around the decision
+    for (int kind = 0; kind < 2; kind++) begin
+      bit gap_hits[int];
+      for (int offset = 23; offset >= 8; offset--) begin
+        bit accept;
+        int expected;
+        longint first;
+        longint handshake;
+        int seen;
+        bit [63:0] word;
+        word = trigger_word(newest() + 24'd17, 16'd0, 3, 8'(8'hD0 + offset));
+        @(negedge ing_clk);
+        fork
+          begin
+            core_wait(offset);
+            timed_trigger(word, accept, expected, first, handshake);
+          end
+          begin
+            next_sample = next_sample + (kind == 0 ? 24'd5 : -24'd3);
+            send_frames(1);
+          end
+        join
+        seen = decision_order(kind == 0 ? "forward gap" : "backward step", model.restart_seen_at, first, handshake,
+                              accept, expected);
+        gap_hits[seen] = accept;
+        if (accept) begin
+          cap = model.last_capture();
+          wait_capture(cap, 20000);
+          capture_status(cap, 2, $sformatf("capture with a restart seen in cycle %0d", seen));
+        end
+        core_wait(40);
+      end
+      check_sweep(kind == 0 ? "forward gap" : "backward step", gap_hits, -3, 9);
+    end
   endtask
 
   // the youngest channel catches the writer and waits
