@@ -48,7 +48,6 @@ $(RUN)/finish.stamp: $(RUN)/shift.stamp FORCE
 
 $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call stage,flow/floorplan.tcl,1_floorplan)
-	$(call stage,flow/macro_tracks.tcl,1_macro_tracks)
 $(RUN)/2_pdn.odb: $(RUN)/pdn.stamp $(RUN)/1_floorplan.odb
 	$(call stage,flow/pdn.tcl,2_pdn)
 $(RUN)/3_scan.odb: $(RUN)/scan.stamp $(RUN)/2_pdn.odb

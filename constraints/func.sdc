@@ -68,10 +68,10 @@ set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 # and shift times the chains
 set_false_path -to [get_ports {scan_out[*]}]
 
-# a scan flop takes SI only while scan_en is 1, and this mode holds scan_en at 0, but the timer keeps the
-# check on SI: nothing that ends there is a functional path (the equivalence check with scan_en at 0
-# proves the stitched netlist equal to the RTL, which has no such path)
-set_false_path -to [get_pins */SI]
+# A scan input reaches only the SI pin of the first flop of its chain, which the flop takes only while
+# scan_en is 1. The equivalence check holds scan_en at 0 and proves the stitched netlist equal to the
+# RTL, which reads no scan input, so no path from a scan input is functional. Shift times them.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # core_clk to out_clk: the output FIFO's write pointer in Gray code, the core reset and flush request,
 # which enter synchronizers, and the FIFO words, which the synchronized pointer qualifies, are bounded to

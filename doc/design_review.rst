@@ -157,13 +157,17 @@ Findings from the first full pass
      - fix
      - covered by
    * - R13
-     - The macros' signal pins are 24 nm M4 squares on one edge. Rotated 90 degrees, that edge runs along M4's
-       preferred direction inside the macro's full M4 obstruction, so no legal access exists and the router
-       leaves about 1,600 markers there.
+     - The macros' signal pins are 24 nm M4 squares on one long edge inside a full M4 obstruction. Rotated 90
+       degrees, that edge runs along M4's preferred direction, so every access lies in the obstruction and the
+       router left about 1,600 markers there (run r03). A wrong-way M4 stub to each pin breaks the kit's
+       right-way and rectangle rules.
      - serious
-     - Open. The floorplan needs unrotated tap macros in a slightly taller band and an access scheme for the banks;
-       this changes the plan and needs the same review.
-     - sign-off routing, drc and lvs checks, run r03 (failing)
+     - Every macro stands upright with its pins facing a logic column. The outline keeps its area and the 52%
+       starting utilization, and becomes about 510 x 168 um (3:1), so the aspect of about 5:1 is not met; at 5:1
+       the same macros would need about 840 x 168 um at 32%. Banks face the centre column and the tap columns
+       face the filter between them.
+     - run r04: the router's markers fell from about 4,900 to 7 at the placed-and-routed trial, then to the
+       count in the run table
    * - R14
      - Chains stitched by location hop between clock domains often, and every hop carries 60 ps of hold
        uncertainty in shift, so shift hold took about 19,000 delay cells: 17.3% of cell area against 8%.

@@ -43,10 +43,10 @@ unchanged until the handshake.
 Power
 -----
 
-Each rail is fed from the chip's bump rows: VDD at a quarter and VSS at three quarters of the block's height,
-every 100 um along the strip, on M9. The block's own static drop is held to 3% of the supply on each rail, all of
-the chip's allowance for this level. M8 and M9 carry the block's mesh and are not available for chip signals over
-the block. Signals route on M1 to M7.
+Each rail is fed from the chip's bump rows: VDD at a quarter and VSS at three quarters of the block's height, every
+100 um along the strip, each bump a 16 um pad on M9 that meets every strap of its net under it. The block's own
+static drop is held to 3% of the supply on each rail, all of the chip's allowance for this level. M8 and M9 carry
+the block's mesh and are not available for chip signals over the block. Signals route on M1 to M7.
 
 Scan
 ----

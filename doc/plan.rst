@@ -93,50 +93,70 @@ beside the macro.
 Floorplan
 ---------
 
-The outline is a strip between the search block to the north and the next slice to the south. Its length is set
-by four ring banks laid end to end, and its height by the starting utilization of 52%, counted as standard cells
-and macros over the core area.
+The outline lies between the search block to the north and the next slice to the south. The macros' signal
+pins are 24 nm M4 squares along one long edge inside a full M4 obstruction, and M4 runs east-west, so a pin is
+reached only by M4 from the side and every macro stands upright with its pin edge facing logic. The core height
+is therefore set by two tap macros stacked, and its width by the starting utilization of 52%, counted as
+standard cells and macros over the core area.
 
 ==================================  ==============================================================
 item                                derivation
 ==================================  ==============================================================
-ring bank, rotated                  166.6 x 20.33 um; four in a row take 666.4 um
-tap macro, rotated                  84 x 16.72 um
+ring bank, upright                  20.33 x 166.6 um
+tap macro, upright                  16.72 x 84 um, two stacked with a 0.288 um gap
 macro area                          8 x 3387 + 4 x 1404 = 32,714 um2
+core height                         2 x 84 + 0.288 um, rounded up to rows: 168.48 um
 core area                           (standard-cell area + 32,714) / 0.52, measured at the floorplan
-core width                          666.4 um plus margins for the pin channels at the ends
-core height                         core area / core width, about 119 um for 10,000 um2 of cells
-band between the bank rows          core height - 2 x 20.33 um, about 78 um
+core width                          core area / core height, about 510 um for 12,000 um2 of cells
+aspect                              about 3:1
 ==================================  ==============================================================
 
-- Four ring banks sit along the south edge with their pins facing north and four along the north edge with their
-  pins facing south, flush with the core edges, in channel order from west to east.
-- The band between the rows holds the logic in data-flow order from west to east: ingest and the write path, the
-  ring control, read path, trigger and rewind under the trigger pins at the centre, the filter and its history
-  array in the east half, with the four tap macros in the middle of that half, pins facing the filter, and the
-  output packer, FIFO and link at the east edge.
-- Ingest pins are on the west edge, trigger pins and ``core_clk`` on the north edge at the centre (over the north
-  bank row on M5 and above), and output pins on the east edge, all within the band.
-- Macros have keep-out halos, and the mouths of the channels between banks have soft blockages. The rows in front
-  of macro pins are kept for the hold cells of the macro inputs.
+The outline keeps the area of the first plan (690 x 124 um, 5.6:1) but not its shape. A strip of about 5:1
+at 52% is not possible with upright banks, whose length alone sets a height of 168 um: it would need a core of
+about 840 x 168 um at about 32%. The area, and with it the slice's share of the chip, was kept, and the aspect
+of about 5:1 is not met.
+
+The core holds columns from west to east in the order of the data:
+
+=================  ========================================================================================
+column             contents
+=================  ========================================================================================
+ingest             ingest and ``ing_to_core``, under the ingest pins on the west edge
+banks 0 to 3       ring banks with their pins facing east, each with a logic channel of about 10 um in front
+centre             ring control, guard, read path, ``trigger`` and ``rewind``, under the trigger pins
+banks 4 to 7       ring banks with their pins facing west, each with a channel in front
+tap column west    tap macros 0 and 1, pins facing east, back to back with bank 7
+filter             the filter with its history array and ``tap_store``, between the two tap columns
+tap column east    tap macros 2 and 3, pins facing west
+output             ``out_packer``, ``out_fifo`` and ``out_link``, under the output pins on the east edge
+=================  ========================================================================================
+
+- Each ring bank faces the centre column, so that its read data cross only banks on M5 to M7 on the way to the
+  ring control, and no bus of the filter crosses a macro.
+- Ingest pins are on the west edge, trigger pins on the north edge over the centre column, ``core_clk`` and
+  ``core_rst_n`` at the middle of the north edge, halfway between the farthest registers of the core domain,
+  and output pins on the east edge.
+- Macros have keep-out halos. The short rows left above the banks are removed. The logic widths are shares of
+  what the macros leave, set in the flow's settings.
 
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails, M8 (horizontal) and M9 (vertical) the mesh, and via stacks join the rails to the mesh.
-A macro's supply pins are M4 bars across its short side, which run north-south once the macro is rotated, so M5
-straps would meet them only by chance. Each macro gets M6 straps that cross every bar, joined to the bars by V4
-and V5 and to the mesh above, and kept clear of the strip along the macro's pin edge, where signals reach the M4
-pins from M5. Signals route on M1 to M7. For static drop each rail is fed at one row of points standing for the
-chip's bumps, VDD at a quarter and VSS at three quarters of the height, every 100 um along the strip. The block has
-the whole 3% of the supply, since it is not part of a hierarchy. The macros are counted at 4.5 mW per ring bank
-and 3 mW per tap macro, 48 mW in all.
+M1 and M2 carry the rails. M7 straps in pairs every 10.8 um meet the rails by via stacks at every crossing, and
+M8 (horizontal) and M9 (vertical) straps of 2 um, in pairs every 6 um, spread the current over the whole core.
+A macro's supply pins are M4 bars across its short side. M5 straps cross every bar, clear of the 3 um strip
+along the pin edge, and M6 straps join them to the M7 straps above. Signals route on M1 to M7.
+
+For static drop each rail is fed at one row of bumps, VDD at a quarter and VSS at three quarters of the height,
+every 100 um along the strip. A bump is a 16 um pad on M9, so it feeds every strap of its net that passes under
+it. The block has the whole 3% of the supply, since it is not part of a hierarchy. The macros are counted at 4.5
+mW per ring bank and 3 mW per tap macro, 48 mW in all.
 
 Clock trees
 ~~~~~~~~~~~
 
-``core_clk`` enters at the north centre and runs down a trunk along the band's centre line. Macro clock pins are
-on the register tree, balanced a little early so that macro input hold needs at most one delay cell a pin at the
+``core_clk`` enters at the middle of the north edge, and the tree builder balances it over the whole core. Macro
+clock pins are on the register tree, balanced a little early so that macro input hold needs at most one delay cell a pin at the
 fast corner. ``ing_clk`` enters from the west edge, and its tree is padded at the root to meet ``core_clk``'s
 arrival at the crossing registers within 20 ps. ``out_clk`` enters from the east edge. Each tree is held to 350 ps
 of insertion delay and 80 ps of skew, and ``core_clk`` and ``ing_clk`` to 80 ps at the crossing registers.

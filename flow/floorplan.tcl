@@ -39,26 +39,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline from the bank row and the utilization
+# outline from the tallest macro column and the utilization
 set site [[[ord::get_db] findMaster $tapcell_master] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set bank [[ord::get_db] findMaster $bank_master]
 set tap [[ord::get_db] findMaster $tap_master]
-set bank_length [um [$bank getHeight]]
-set bank_depth [um [$bank getWidth]]
-set tap_length [um [$tap getHeight]]
-set tap_depth [um [$tap getWidth]]
+set bank_width [um [$bank getWidth]]
+set bank_height [um [$bank getHeight]]
+set tap_width [um [$tap getWidth]]
+set tap_height [um [$tap getHeight]]
 
-set core_area_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$banks_per_row * $bank_length + ($banks_per_row - 1) * $bank_channel + 2 * $bank_end_margin}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [snap [expr {$core_area_target / $core_width}] $row_height]
-set band_height [expr {$core_height - 2 * $bank_depth}]
-if {$band_height < 2 * $tap_depth + 2 * $macro_halo + 4 * $tap_block_gap} {
-  puts "Error: band of $band_height um between the bank rows cannot hold the tap block"
-  exit 1
+set macro_columns_width 0.0
+set logic_weights 0.0
+set previous ""
+foreach column $outline_columns {
+  lassign $column kind name value
+  if {$kind eq "logic"} {
+    set logic_weights [expr {$logic_weights + $value}]
+  } else {
+    set master [expr {$value eq "bank" ? $bank : $tap}]
+    set macro_columns_width [expr {$macro_columns_width + [um [$master getWidth]]}]
+    if {$previous eq "macros"} {
+      set macro_columns_width [expr {$macro_columns_width + $pair_gap}]
+    }
+  }
+  set previous $kind
 }
+set core_area_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {ceil(max($bank_height, 2 * $tap_height + $stack_gap) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area_target / $core_height / $site_width) * $site_width}]
+set logic_width [expr {$core_width - $macro_columns_width}]
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -74,7 +85,7 @@ source $tracks_script
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2 (scan flops), macros %.1f um2 in %d instances" $cell_area $macro_area [llength $macros]]
 puts [format "floorplan: core %.3f x %.3f um, aspect %.2f:1, area %.1f um2" $core_width $core_height [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
-puts [format "floorplan: die %.3f x %.3f um, band between bank rows %.2f um" $die_ux $die_uy $band_height]
+puts [format "floorplan: die %.3f x %.3f um, logic columns %.2f um wide in all" $die_ux $die_uy $logic_width]
 puts [format "floorplan: starting utilization %.2f %% (target %.0f %%)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
 
 # macros in order of their index
@@ -122,8 +133,10 @@ proc pin_side {inst} {
   return [expr {$dy > 0 ? "north" : "south"}]
 }
 
-proc place_rotated {inst x y pins_facing} {
-  foreach orient {R90 R270 MXR90 MYR90} {
+# The macros' signal pins are M4 squares on one long edge, reached only along M4, so every macro
+# stands upright with that edge facing a logic column.
+proc place_upright {inst x y pins_facing} {
+  foreach orient {R0 MY MX R180} {
     $inst setOrient $orient
     $inst setLocation 0 0
     set box [$inst getBBox]
@@ -134,56 +147,73 @@ proc place_rotated {inst x y pins_facing} {
       return
     }
   }
-  error "no orientation of [$inst getName] puts its pins $pins_facing"
+  error "no upright orientation of [$inst getName] puts its pins $pins_facing"
 }
 
-# ring banks
+# columns from west to east: logic columns share what the macros leave, and each macro column faces
+# its logic column
 set banks [macros_of $bank_master]
-if {[llength $banks] != 2 * $banks_per_row} {
-  puts "Error: found [llength $banks] ring banks"
+set taps [macros_of $tap_master]
+if {[llength $banks] != 8 || [llength $taps] != 4} {
+  puts "Error: found [llength $banks] ring banks and [llength $taps] tap macros"
   exit 1
 }
-set bank_step [expr {$bank_length + $bank_channel}]
-for {set column 0} {$column < $banks_per_row} {incr column} {
-  set x [snap [expr {$core_lx + $bank_end_margin + $column * $bank_step}] $site_width]
-  place_rotated [lindex $banks $column] $x $core_ly north
-  place_rotated [lindex $banks [expr {$column + $banks_per_row}]] $x [expr {$core_uy - $bank_depth}] south
-}
-
-# tap macros, a 2 x 2 block in the middle of the east half
-set taps [macros_of $tap_master]
-set block_width [expr {2 * $tap_length + $tap_block_gap}]
-set block_x [snap [expr {$core_lx + 0.75 * $core_width - $block_width / 2}] $site_width]
-set upper_y [snap [expr {($core_ly + $core_uy + $tap_block_gap) / 2}] $row_height]
-set lower_y [expr {$upper_y - $tap_block_gap - $tap_depth}]
-set right_x [expr {$block_x + $tap_length + $tap_block_gap}]
-place_rotated [lindex $taps 0] $block_x $upper_y north
-place_rotated [lindex $taps 1] $right_x $upper_y north
-place_rotated [lindex $taps 2] $block_x $lower_y south
-place_rotated [lindex $taps 3] $right_x $lower_y south
-
-# soft blockages at the mouths of the channels between banks
-set bank_row_low [expr {round(($core_ly + $bank_depth + $macro_halo) * $dbu)}]
-set bank_row_high [expr {round(($core_uy - $bank_depth - $macro_halo) * $dbu)}]
-set mouth [expr {round($channel_mouth_depth * $dbu)}]
-for {set column 1} {$column < $banks_per_row} {incr column} {
-  set x0 [[[lindex $banks [expr {$column - 1}]] getBBox] xMax]
-  set x1 [[[lindex $banks $column] getBBox] xMin]
-  foreach {y0 y1} [list $bank_row_low [expr {$bank_row_low + $mouth}] [expr {$bank_row_high - $mouth}] $bank_row_high] {
-    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-    $blockage setSoft
+set columns_file [open $results_dir/columns.tcl w]
+set macro_spans {}
+set x $core_lx
+set logic_left $logic_width
+set last_logic [lindex [lsearch -all -index 0 $outline_columns logic] end]
+set previous ""
+foreach column $outline_columns index [lsearch -all $outline_columns *] {
+  lassign $column kind name value members facing
+  if {$kind eq "logic"} {
+    set width [snap [expr {$logic_width * $value / $logic_weights}] $site_width]
+    if {$index == $last_logic} {
+      set width $logic_left
+    }
+    set logic_left [expr {$logic_left - $width}]
+    puts $columns_file [format "dict set outline_x %s {%.3f %.3f}" $name $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+  } else {
+    if {$previous eq "macros"} {
+      set x [expr {$x + $pair_gap}]
+    }
+    set instances [expr {$value eq "bank" ? $banks : $taps}]
+    set y $core_ly
+    foreach member $members {
+      set inst [lindex $instances $member]
+      place_upright $inst $x $y $facing
+      set y [expr {$y + [um [[$inst getMaster] getHeight]] + $stack_gap}]
+    }
+    set width [um [[$inst getMaster] getWidth]]
+    lappend macro_spans [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
   }
+  set previous $kind
 }
+close $columns_file
+if {abs($x - $core_ux) > $site_width} {
+  puts [format "Error: the columns end at %.3f um, the core at %.3f um" $x $core_ux]
+  exit 1
+}
+source $results_dir/columns.tcl
+source [file join [file dirname [info script]] macro_tracks.tcl]
 
-# pins by interface
-set band_low [expr {$core_ly + $bank_depth + $macro_halo}]
-set band_high [expr {$core_uy - $bank_depth - $macro_halo}]
-set centre_x [expr {($core_lx + $core_ux) / 2}]
+# pins by interface: trigger pins over the centre column, the others along their whole edge
+lassign [dict get $outline_x $trigger_column] centre_low centre_high
+set centre_x [expr {($centre_low + $centre_high) / 2}]
 set edge_regions [dict create \
-  west [format "left:%.3f-%.3f" $band_low $band_high] \
-  east [format "right:%.3f-%.3f" $band_low $band_high] \
+  west [format "left:%.3f-%.3f" $core_ly $core_uy] \
+  east [format "right:%.3f-%.3f" $core_ly $core_uy] \
   north [format "top:%.3f-%.3f" [expr {$centre_x - $trigger_pin_span / 2}] [expr {$centre_x + $trigger_pin_span / 2}]]]
-set placed_ports {}
+set core_centre_x [expr {($core_lx + $core_ux) / 2}]
+set names {}
+foreach port [get_ports $centre_ports] {
+  lappend names [get_full_name $port]
+}
+set_io_pin_constraint -pin_names $names \
+  -region [format "top:%.3f-%.3f" [expr {$core_centre_x - $centre_pin_span / 2}] [expr {$core_centre_x + $centre_pin_span / 2}]]
+set placed_ports $names
 foreach side {west north east} {
   set names {}
   foreach rule $port_sides {
@@ -217,15 +247,15 @@ place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Rows in the channels between banks are removed: their rails could reach no strap of the mesh, and
-# the channels stay free for routing. The rows at the ends of the bank rows stay, under the end straps.
-for {set column 1} {$column < $banks_per_row} {incr column} {
-  set x0 [[[lindex $banks [expr {$column - 1}]] getBBox] xMax]
-  set x1 [[[lindex $banks $column] getBBox] xMin]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && ([$box yMin] < $bank_row_low || [$box yMax] > $bank_row_high)} {
+# The strips of rows left above the banks are narrow and reach no strap of the mesh, so they go.
+set halo [expr {round($macro_halo * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach span $macro_spans {
+    lassign $span low high
+    if {[$box xMin] >= round($low * $dbu) - $halo && [$box xMax] <= round($high * $dbu) + $halo} {
       odb::dbRow_destroy $row
+      break
     }
   }
 }

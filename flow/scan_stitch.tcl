@@ -7,28 +7,37 @@ set db [ord::get_db]
 set_dont_use $dont_use_cells
 source $rc_script
 
+source $results_dir/columns.tcl
+
 proc unit_zone {name} {
   foreach zone $::unit_zones {
-    foreach pattern [lindex $zone 0] {
+    lassign $zone patterns first last low high
+    foreach pattern $patterns {
       if {[string match $pattern $name]} {
-        return [lrange $zone 1 2]
+        set west [lindex [dict get $::outline_x $first] 0]
+        set east [lindex [dict get $::outline_x $last] 1]
+        set dbu [$::block getDbUnitsPerMicron]
+        return [list [expr {round(($west + $low * ($east - $west)) * $dbu)}] [expr {round(($west + $high * ($east - $west)) * $dbu)}]]
       }
     }
   }
   return {}
 }
 
-# Each unit starts spread over its zone, and a ring bank's logic in front of its bank, so that the
-# placer keeps the order of the data.
+# Each unit starts spread over its zone, and a ring bank's logic in front of its bank's pins, so that
+# the placer keeps the order of the data.
 set core [$block getCoreArea]
-set bank_depth [[$db findMaster $bank_master] getWidth]
-set band_low [expr {[$core yMin] + $bank_depth}]
-set band_high [expr {[$core yMax] - $bank_depth}]
-set bank_boxes [dict create]
+set depth [expr {round($bank_logic_depth * [$block getDbUnitsPerMicron])}]
+set bank_zones [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
     regexp {^(.*\.u_bank)\.} [string map {\\ {}} [$inst getName]] -> prefix
-    dict set bank_boxes $prefix [$inst getBBox]
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      dict set bank_zones $prefix [list [expr {[$box xMin] - $depth}] [$box xMin]]
+    } else {
+      dict set bank_zones $prefix [list [$box xMax] [expr {[$box xMax] + $depth}]]
+    }
   }
 }
 expr {srand(1)}
@@ -37,26 +46,22 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [string map {\\ {}} [$inst getName]]
-  set zone [unit_zone $name]
-  set x_low [$core xMin]
-  set x_high [$core xMax]
-  set y_low $band_low
-  set y_high $band_high
-  if {[llength $zone]} {
-    lassign $zone west east
-    set x_low [expr {[$core xMin] + $west * [$core dx]}]
-    set x_high [expr {[$core xMin] + $east * [$core dx]}]
-  } else {
-    dict for {prefix box} $bank_boxes {
-      if {[string first $prefix. $name] == 0} {
-        set x_low [$box xMin]
-        set x_high [$box xMax]
-        set y_low [expr {[$box yMin] == [$core yMin] ? $band_low : $band_high - $bank_depth / 2}]
-        set y_high [expr {$y_low + $bank_depth / 2}]
-        break
-      }
+  set zone {}
+  dict for {prefix range} $bank_zones {
+    if {[string first $prefix. $name] == 0} {
+      set zone $range
+      break
     }
   }
+  if {![llength $zone]} {
+    set zone [unit_zone $name]
+  }
+  if {![llength $zone]} {
+    set zone [list [$core xMin] [$core xMax]]
+  }
+  lassign $zone x_low x_high
+  set y_low [$core yMin]
+  set y_high [$core yMax]
   $inst setLocation [expr {int($x_low + rand() * ($x_high - $x_low))}] [expr {int($y_low + rand() * ($y_high - $y_low))}]
   $inst setPlacementStatus PLACED
 }

@@ -29,18 +29,42 @@ set utilization_tolerance 0.01
 set core_margin 2.16
 set bank_master fakeram7_2048x39
 set tap_master fakeram_256x128
-set banks_per_row 4
-set bank_channel 4.32
-set bank_end_margin 6.48
 set macro_halo 1.08
 set macro_pin_layer M4
 set macro_access_layer M5
-set channel_mouth_depth 3.24
-set tap_block_gap 0.0
 set trigger_pin_span 24.0
+set trigger_column centre
 set pin_min_distance 2
 set tapcell_master TAPCELL_ASAP7_75t_L
 set tapcell_distance 25
+
+# Columns of the outline from west to east, in the order of the data. A logic column takes its share
+# of the width that the macros leave. Ring banks face the ring control in the centre column, and the two
+# tap columns face the filter between them, so that no bus of the filter crosses a macro.
+set outline_columns {
+  {logic ingest 0.3}
+  {macros bank_0 bank {0} east}
+  {logic channel_0 0.25}
+  {macros bank_1 bank {1} east}
+  {logic channel_1 0.25}
+  {macros bank_2 bank {2} east}
+  {logic channel_2 0.25}
+  {macros bank_3 bank {3} east}
+  {logic centre 1.4}
+  {macros bank_4 bank {4} west}
+  {logic channel_3 0.25}
+  {macros bank_5 bank {5} west}
+  {logic channel_4 0.25}
+  {macros bank_6 bank {6} west}
+  {logic channel_5 0.25}
+  {macros bank_7 bank {7} west}
+  {macros tap_west tap {0 1} east}
+  {logic fir 4.5}
+  {macros tap_east tap {2 3} west}
+  {logic output 0.5}
+}
+set pair_gap 0.192
+set stack_gap 0.288
 
 # ports by interface, pattern and edge
 set port_sides {
@@ -53,17 +77,28 @@ set port_sides {
   {scan_out*     east}
 }
 
+# The core clock and reset enter at the middle of the north edge, halfway between the farthest
+# registers of the core domain, which spread over the whole length.
+set centre_ports {core_*}
+set centre_pin_span 12.0
+
 # power grid
+# Rails on M1 and M2 reach M7 straps by stacks at each crossing, M8 and M9 spread the bumps' current
+# over the whole core, and a macro's M4 supply bars rise through M5 and M6 straps over it.
 set rail_width 0.018
+set strap_layer M7
+set strap_width 0.288
+set strap_spacing 0.288
+set strap_pitch 10.8
 set mesh_layer_horizontal M8
 set mesh_layer_vertical M9
-set mesh_width 1.6
+set mesh_width 2.0
 set mesh_spacing 1.0
-set mesh_pitch_target 21.6
+set mesh_pitch 6.0
 set mesh_pin_layer M9
-set macro_strap_layer M6
-set macro_strap_width 0.544
-set macro_strap_pitch 3.24
+set macro_strap_layers {M5 M6}
+set macro_strap_widths {0.12 0.288}
+set macro_strap_pitches {2.16 4.32}
 set macro_pin_strip 3.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
@@ -92,14 +127,15 @@ set synchronizer_pattern {*sync*}
 set scan_chain_tolerance 0.10
 
 # placement
-# Units start in the order of the data from west to east, as shares of the core width; the placer
-# then moves them freely. The ring banks' own logic starts beside its bank.
+# Units start in the order of the data from west to east, each spread over a share of a run of
+# columns; the placer then moves them freely. A ring bank's own logic starts in front of its pins.
 set unit_zones {
-  {{u_ingest.* u_ing_to_core.* u_ing_reset_sync.*}                      0.00 0.15}
-  {{u_trigger.* u_rewind.* u_core_reset_sync.*}                         0.30 0.55}
-  {{u_fir.* u_tap_store.*}                                              0.50 0.92}
-  {{u_out_packer.* u_out_fifo.* u_out_link.* u_out_reset_sync.*}        0.92 1.00}
+  {{u_ingest.* u_ing_to_core.* u_ing_reset_sync.*}                      ingest ingest 0.0 1.0}
+  {{u_trigger.* u_rewind.* u_core_reset_sync.* u_ring_buffer.*}         centre centre 0.0 1.0}
+  {{u_fir.* u_tap_store.*}                                              fir fir 0.0 1.0}
+  {{u_out_packer.* u_out_fifo.* u_out_link.* u_out_reset_sync.*}        output output 0.0 1.0}
 }
+set bank_logic_depth 8.0
 set placement_density 0.35
 set routability_driven 1
 set setup_margin 0.0

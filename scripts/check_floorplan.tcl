@@ -103,67 +103,59 @@ proc macro_index {inst} {
   return $index
 }
 
-# macro rows and orientation
-set banks {}
-set taps {}
+# macro columns and orientation: every macro upright, pairs back to back with their pins facing out,
+# and the columns in the planned order from west to east
+set macros [dict create]
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] \
-    $bank_master {lappend banks $inst} \
-    $tap_master {lappend taps $inst}
-}
-if {[llength $banks] != 2 * $banks_per_row || [llength $taps] != 4} {
-  fail "found [llength $banks] ring banks and [llength $taps] tap macros"
-}
-set south_row {}
-set north_row {}
-foreach inst $banks {
-  set box [$inst getBBox]
-  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
-    fail "[$inst getName] is not rotated ([$inst getOrient])"
-  }
-  if {[$box yMin] == [$core yMin]} {
-    lappend south_row [list [$box xMin] [macro_index $inst] [pin_side $inst]]
-  } elseif {[$box yMax] == [$core yMax]} {
-    lappend north_row [list [$box xMin] [macro_index $inst] [pin_side $inst]]
-  } else {
-    fail "[$inst getName] is flush with neither the south nor the north core edge"
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [list [[$inst getMaster] getName] [macro_index $inst]] $inst
   }
 }
-foreach {row facing} [list $south_row north $north_row south] {
-  set row [lsort -integer -index 0 $row]
-  set order [lmap entry $row {lindex $entry 1}]
-  if {$order ne [lsort -integer $order] || [llength $row] != $banks_per_row} {
-    fail "banks facing $facing are not in channel order west to east: $order"
-  } else {
-    pass "banks $order in a row, west to east"
+if {[dict size $macros] != 12} {
+  fail "found [dict size $macros] macros, planned 12"
+}
+set previous_east [$core xMin]
+set order_ok 1
+foreach column $outline_columns {
+  lassign $column kind name value members facing
+  if {$kind eq "logic"} {
+    continue
   }
-  foreach entry $row {
-    if {[lindex $entry 2] ne $facing} {
-      fail "bank [lindex $entry 1] has its pins facing [lindex $entry 2], not $facing"
+  set master [expr {$value eq "bank" ? $bank_master : $tap_master}]
+  set column_east $previous_east
+  foreach index $members {
+    if {![dict exists $macros [list $master $index]]} {
+      fail "$name: no $master with index $index"
+      continue
     }
+    set inst [dict get $macros [list $master $index]]
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      fail "[$inst getName] is not upright ([$inst getOrient])"
+    }
+    if {[pin_side $inst] ne $facing} {
+      fail "[$inst getName] has its pins facing [pin_side $inst], not $facing"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "[$inst getName] leaves the core"
+    }
+    if {[$box xMin] < $previous_east} {
+      set order_ok 0
+    }
+    set column_east [expr {max($column_east, [$box xMax])}]
   }
+  set previous_east $column_east
 }
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
-set east_half [expr {([$core xMin] + [$core xMax]) / 2.0}]
-foreach inst $taps {
-  set box [$inst getBBox]
-  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set wanted [expr {$centre_y > $middle_y ? "north" : "south"}]
-  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
-    fail "[$inst getName] is not rotated ([$inst getOrient])"
-  }
-  if {[pin_side $inst] ne $wanted} {
-    fail "[$inst getName] has its pins facing [pin_side $inst], not $wanted"
-  }
-  if {[$box xMin] < $east_half} {
-    fail "[$inst getName] is not in the east half"
-  }
+if {$order_ok} {
+  pass "macro columns in order west to east"
+} else {
+  fail "macro columns out of the planned order"
 }
 pass "macro orientations checked"
 
-# keep-outs: no row inside a macro's halo, and soft blockages at the channel mouths
+# keep-outs: no row inside a macro's halo
 set halo [expr {round($macro_halo * $dbu)}]
-foreach inst [concat $banks $taps] {
+foreach inst [dict values $macros] {
   set box [$inst getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -174,23 +166,24 @@ foreach inst [concat $banks $taps] {
     }
   }
 }
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
+pass "keep-outs around [dict size $macros] macros"
+
+# pins on their planned sides: trigger pins over the middle of the centre column
+set trigger_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match trig_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend trigger_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
   }
 }
-if {$soft < 2 * ($banks_per_row - 1)} {
-  fail "$soft soft blockages, [expr {2 * ($banks_per_row - 1)}] channel mouths"
-} else {
-  pass "keep-outs around [llength [concat $banks $taps]] macros, $soft soft blockages"
+set centre_x [expr {[llength $trigger_x] ? ([tcl::mathfunc::min {*}$trigger_x] + [tcl::mathfunc::max {*}$trigger_x]) / 2.0 : 0}]
+set west_macro [tcl::mathfunc::min {*}[lmap inst [dict values $macros] {[$inst getBBox] xMin}]]
+set east_macro [tcl::mathfunc::max {*}[lmap inst [dict values $macros] {[$inst getBBox] xMax}]]
+if {$centre_x <= $west_macro || $centre_x >= $east_macro} {
+  fail "trigger pins centred at [format %.2f [um $centre_x]] um, outside the macro columns"
 }
-
-# pins on their planned sides
-set bank_depth [[[ord::get_db] findMaster $bank_master] getWidth]
-set band_low [expr {[$core yMin] + $bank_depth}]
-set band_high [expr {[$core yMax] - $bank_depth}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set span [expr {$trigger_pin_span * $dbu / 2.0}]
 set misplaced 0
 set checked 0
@@ -213,10 +206,17 @@ foreach bterm [$block getBTerms] {
     set side [expr {[$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" :
                     [$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : "inside"}]
     set ok [expr {$side eq $wanted}]
-    if {$side in {west east} && ($y < $band_low || $y > $band_high)} {
-      set ok 0
+    set centre_port 0
+    foreach pattern $centre_ports {
+      if {[string match $pattern $name]} {
+        set centre_port 1
+      }
     }
-    if {$side eq "north" && abs($x - $centre_x) > $span} {
+    if {$centre_port} {
+      if {abs($x - ([$core xMin] + [$core xMax]) / 2.0) > $centre_pin_span * $dbu / 2.0} {
+        set ok 0
+      }
+    } elseif {$side eq "north" && abs($x - $centre_x) > $span} {
       set ok 0
     }
     if {!$ok} {
@@ -315,7 +315,7 @@ proc scan_loads {net} {
 proc repeater_output {iterm} {
   set inst [$iterm getInst]
   if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$inst findITerm Y] ne "NULL"
-      && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
     return [[$inst findITerm Y] getNet]
   }
   return NULL
