@@ -387,7 +387,8 @@ Resets
 
 Each reset port is asynchronous and is synchronized inside, so its effect starts two cycles of its own clock after
 it falls, with that clock running, and ends two cycles after it rises. A reset must be held for at least four
-cycles of its clock. The other domains keep running.
+cycles of its clock. The other domains keep running. From power-up until a domain's reset has taken effect, the
+outputs of that domain are undefined, so the first reset of every domain must be applied with its clock running.
 
 ``ing_rst_n`` alone
     The parser hunts, and what it was doing is dropped. A tap load in progress is cut short and a table packet in

@@ -263,9 +263,9 @@ module honfleur_drb_tb;
 
     if (core_cycle >= 4 && core_reset_at_edge && trig_ready !== 0)
       report_error("trig_ready high while the core domain is in reset");
-    if (trig_ready === 1 && !trig_valid)
+    if (core_cycle >= 4 && trig_ready === 1 && !trig_valid)
       report_error("trig_ready high with no trigger presented");
-    if (trig_accept === 1 && trig_ready !== 1)
+    if (core_cycle >= 4 && trig_accept === 1 && trig_ready !== 1)
       report_error("trig_accept high outside a handshake");
     if (core_cycle >= 4 && trig_ready !== 0 && trig_ready !== 1)
       report_error("trig_ready unknown out of reset");
