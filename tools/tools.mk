@@ -9,6 +9,9 @@ SIM ?= poppy
 EQ ?= eqcheck
 STA ?= sta
 
+# the router's own commands, sourced by every flow script
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 TOP ?= honfleur_drb
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_FILES ?= $(if $(strip $(DESIGN_FILES)),$(DESIGN_FILES),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
