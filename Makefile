@@ -1,13 +1,17 @@
 include tools/tools.mk
 
+# make alone builds the layout and every hand-off view
+.DEFAULT_GOAL := handoff
+
 NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 MODE_SDCS ?= $(wildcard constraints/*.sdc)
 RUN ?= build/flow/main
 THREADS ?= 4
-FLOW_ENV = FLOW_TOP=$(TOP) FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) FLOW_RESULTS=$(abspath $(RUN))
-FLOW_COMMON = flow/settings.tcl flow/load.tcl
-TIMING_COMMON = flow/settings.tcl flow/load_corners.tcl flow/reports.tcl $(SDC)
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) FLOW_RESULTS=$(abspath $(RUN)) \
+  FLOW_HOOKS=$(abspath $(PNR_HOOKS))
+FLOW_COMMON = flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
+TIMING_COMMON = flow/settings.tcl flow/load_corners.tcl flow/reports.tcl $(PNR_HOOKS) $(SDC)
 
 # A stage runs again only when the content of its inputs changes: each stamp holds a hash of the
 # inputs and of the stamp before it, and is rewritten only when that hash differs.
@@ -23,7 +27,7 @@ define stage
 	env $(FLOW_ENV) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan stitch place cts groute route shift-hold finish gds views image route-image ci-flow early check-floorplan clean-flow FORCE
+.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish gds image route-image ci-flow early check-floorplan clean-flow FORCE
 
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
@@ -37,7 +41,9 @@ $(RUN)/place.stamp: $(RUN)/stitch.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/place.tcl $(SDC))
 $(RUN)/cts.stamp: $(RUN)/place.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/cts.tcl)
-$(RUN)/groute.stamp: $(RUN)/cts.stamp FORCE
+$(RUN)/reorder.stamp: $(RUN)/cts.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/scan_reorder.tcl)
+$(RUN)/groute.stamp: $(RUN)/reorder.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/global_route.tcl)
 $(RUN)/route.stamp: $(RUN)/groute.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/route.tcl)
@@ -60,7 +66,9 @@ $(RUN)/5_place.odb: $(RUN)/place.stamp $(RUN)/4_stitch.odb
 $(RUN)/6_1_cts.odb: $(RUN)/cts.stamp $(RUN)/5_place.odb
 	$(call stage,flow/cts.tcl,6_1_cts)
 
-$(RUN)/6_2_groute.odb: $(RUN)/groute.stamp $(RUN)/6_1_cts.odb
+$(RUN)/6_1_reorder.odb: $(RUN)/reorder.stamp $(RUN)/6_1_cts.odb
+	$(call stage,flow/scan_reorder.tcl,6_1_reorder)
+$(RUN)/6_2_groute.odb: $(RUN)/groute.stamp $(RUN)/6_1_reorder.odb
 	$(call stage,flow/global_route.tcl,6_2_groute)
 $(RUN)/6_3_route.odb: $(RUN)/route.stamp $(RUN)/6_2_groute.odb
 	$(call stage,flow/route.tcl,6_3_route)
@@ -86,15 +94,6 @@ $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/merge_gds.py
 $(RUN)/6_final.png: $(RUN)/6_final.odb flow/route_image.tcl
 	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/route_image.tcl > $(RUN)/route_image.log 2>&1
 
-# hand-off views, one corner a session, so that no corner's view takes another's delays
-VIEW_CORNERS = SS TT FF
-VIEW_ENV = $(FLOW_ENV) MODE_SDCS="$(abspath $(MODE_SDCS))"
-
-$(RUN)/views/$(TOP)_%.lib: $(RUN)/6_final.odb flow/views.tcl $(MODE_SDCS)
-	mkdir -p $(RUN)/views
-	env $(VIEW_ENV) VIEW_CORNER=$* $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(RUN)/views/$*.log 2>&1 \
-	  || { tail -20 $(RUN)/views/$*.log; exit 1; }
-
 $(RUN)/5_place.png: $(RUN)/5_place.odb flow/image.tcl
 	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(RUN)/image.log 2>&1
 
@@ -105,13 +104,13 @@ stitch: $(RUN)/4_stitch.odb
 place: $(RUN)/5_place.odb $(RUN)/5_place.png
 image: $(RUN)/5_place.png
 cts: $(RUN)/6_1_cts.odb
+reorder: $(RUN)/6_1_reorder.odb
 groute: $(RUN)/6_2_groute.odb
 route: $(RUN)/6_3_route.odb
 shift-hold: $(RUN)/6_4_shift.odb
 finish: $(RUN)/6_final.odb
 gds: $(RUN)/6_final.gds
 route-image: $(RUN)/6_final.png
-views: $(foreach corner,$(VIEW_CORNERS),$(RUN)/views/$(TOP)_$(corner).lib)
 
 # Through global placement, with each mode's constraints read on the stitched design. The floorplan
 # stops on an illegal macro and the grid on an unconnected supply; this adds unconstrained endpoints
@@ -141,3 +140,4 @@ FORCE:
 include model/model.mk
 include scripts/checks.mk
 include ci.mk
+include handoff.mk

@@ -8,7 +8,7 @@ ci: ci-function place ci-flow ci-equivalence early check-floorplan
 	@echo "ci: passed"
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 $(RUN)/5_place.v: $(RUN)/5_place.odb flow/netlist.tcl
 	env $(FLOW_ENV) FLOW_STAGE_DB=$(abspath $<) FLOW_STAGE_NETLIST=$(abspath $@) \

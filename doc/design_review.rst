@@ -61,9 +61,9 @@ First review
      - Rotated macros have their M4 supply bars running north-south, parallel to M5, so M5 straps would meet them
        only by chance.
      - serious
-     - M6 straps over each macro, joined to the bars by V4/V5 stacks, clear of the pin edge.
-     - the CI floorplan and power-grid stages (no unconnected supply); static drop at the first full sign-off,
-       which has not run yet
+     - Superseded by R13: the macros stand upright, so their bars run east-west and M5 straps cross every bar
+       clear of the pin edge, with M6 straps up to the M7 straps of the core grid.
+     - the CI floorplan and power-grid stages (no unconnected supply); the sign-off grid and ir checks, run r05
    * - R7
      - With 8 credits preloaded, 8 words sent and 2 credits returned during an ``out_rst_n`` pulse, a reload to 8
        would overflow the formatter by 6 words.
@@ -169,8 +169,11 @@ Findings from the first full pass
      - run r04: the router's markers fell from about 4,900 to 7 at the placed-and-routed trial, then to the
        count in the run table
    * - R14
-     - Chains stitched by location hop between clock domains often, and every hop carries 60 ps of hold
-       uncertainty in shift, so shift hold took about 19,000 delay cells: 17.3% of cell area against 8%.
+     - Chains stitched by location before the clock tree exists put neighbours on different leaves, so most
+       hops need delay at the fast corner, and shift hold took about 19,000 delay cells: 17.3% of cell area
+       against 8% (run r03).
      - serious
-     - Open. Chains kept within one domain where possible, with one lockup latch at each change.
-     - hold-cell share script, run r03 (failing)
+     - After the tree, a stage puts each chain in order along the tree (flops of one leaf together, hops from a
+       later leaf to an earlier one), ends every chain on a flop that reset sets, and then repairs hold in both
+       modes on the ends that miss alone.
+     - hold-cell share script: 1.37% in run r05

@@ -142,10 +142,11 @@ output             ``out_packer``, ``out_fifo`` and ``out_link``, under the outp
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails. M7 straps in pairs every 10.8 um meet the rails by via stacks at every crossing, and
+M1 and M2 carry the rails. M7 straps in pairs every 5.4 um meet the rails by via stacks at every crossing, and
 M8 (horizontal) and M9 (vertical) straps of 2 um, in pairs every 6 um, spread the current over the whole core.
 A macro's supply pins are M4 bars across its short side. M5 straps cross every bar, clear of the 3 um strip
-along the pin edge, and M6 straps join them to the M7 straps above. Signals route on M1 to M7.
+along the pin edge, and M6 straps join them to the M7 straps above. Signals route on M2 to M7 and reach the
+cells' M1 pins from M2, since the router's M1 wires broke the kit's M1 and V0 rules at the first pass.
 
 For static drop each rail is fed at one row of bumps, VDD at a quarter and VSS at three quarters of the height,
 every 100 um along the strip. A bump is a 16 um pad on M9, so it feeds every strap of its net that passes under
@@ -185,6 +186,12 @@ threshold voltage           LVT throughout, SLVT where a path needs it (at most 
 The history array holds 64 x 15 x 16 = 15,360 registers whose stages feed each other directly. If more than about
 half of those paths needed a hold cell at the fast corner, the hold-cell budget would be spent, so the stages are
 placed in order under clock gates at one level of the tree, and the hold-cell share is measured at the first tree.
+
+Scan flops replace the flops after the floorplan, and the chains are first stitched by place after a first
+global placement, with a lockup latch at each change of clock domain. Once the clock tree exists, each chain is
+put in order along the tree: flops on one leaf stay together, hops run from a later leaf to an earlier one where
+the order allows, and every chain ends on a flop that reset sets, so that no scan output is unknown after reset.
+Hold is repaired only after that, in both modes, on the ends that miss.
 
 Verification
 ------------

@@ -14,8 +14,16 @@ set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $timing_corners 0]
 
 # port buffers, so that no port meets logic directly
+set cells_before [lsort [instance_names]]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
+
+# the port buffers stay through every later repair
+foreach name [instance_names] {
+  if {[lsearch -exact -sorted $cells_before $name] < 0} {
+    set_dont_touch [get_cells $name]
+  }
+}
 
 # Clock gates take the fast threshold voltage of the tree's buffers, so that a gated branch costs
 # no more insertion delay than a free one.
@@ -155,16 +163,10 @@ puts $report "before repair"
 write_clock_report $report $timing_corners
 write_timing_report $report $slow $fast_corner
 
-# repair at the slow and the fast corner
+# Setup is repaired here. Hold waits for the next stage, which puts the chains in order along the
+# tree first, since most ends that miss hold here are chain hops.
 repair_timing -setup -setup_margin $cts_setup_margin
-set before_hold [lsort [instance_names]]
-repair_timing -hold -hold_margin $hold_margin
 set hold_cells {}
-foreach name [instance_names] {
-  if {[lsearch -exact -sorted $before_hold $name] < 0} {
-    lappend hold_cells $name
-  }
-}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,7 +13,7 @@ set slow [lindex $timing_corners 0]
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_layers -]
 set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing
 global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
@@ -51,7 +51,7 @@ puts $report [format "hold_cells %d hold_area_um2 %.1f standard_cell_area_um2 %.
   [llength $hold_cells] $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
 
 set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing
 write_clock_report $report $timing_corners
 write_timing_report $report $slow $fast_corner
 close $report

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load_corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $results_dir/6_1_cts.odb
+read_db $results_dir/6_1_reorder.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -22,3 +22,19 @@ foreach master $macro_masters {
 
 set results_dir $::env(FLOW_RESULTS)
 file mkdir $results_dir
+
+# Timing from extracted wires goes to the timer through a SPEF, unless the router's hook file gives a
+# direct way.
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::results_dir/extracted.spef
+  read_spef $::results_dir/extracted.spef
+}
+# hold repair at the fast corner, by the router's hook where it has a better one
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}

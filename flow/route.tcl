@@ -21,7 +21,7 @@ route_in_detail
 
 set report [open $results_dir/route.rpt w]
 set_extraction_rules_file $extraction_rules
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing
 puts $report "after detailed route"
 write_timing_report $report $slow $fast_corner
 
@@ -29,7 +29,7 @@ write_timing_report $report $slow $fast_corner
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 route_in_detail
@@ -49,7 +49,7 @@ if {[file exists $results_dir/route_drc.rpt]} {
 puts $report "drc_markers $markers"
 puts $report "antenna_violations [check_antennas -report_file $results_dir/antenna_route.rpt]"
 
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_for_timing
 write_clock_report $report $timing_corners
 write_timing_report $report $slow $fast_corner
 close $report

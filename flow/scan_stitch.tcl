@@ -238,7 +238,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # stitching, with a lockup latch at each change of domain
 set lockup [$db findMaster $scan_lockup_master]
 set lockups 0
-set report [open $results_dir/scan_chains.txt w]
+set report [open $results_dir/scan_chains_stitch.txt w]
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_in [lindex $scan_inputs $chain]
@@ -357,6 +357,7 @@ while {1} {
   incr level
 }
 puts "scan: scan_en tree of $buffers buffers in $level levels"
+
 global_connect
 
 write_db $results_dir/4_stitch.odb

@@ -17,7 +17,7 @@ set thread_count 4
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDF* *ICG* *DLL* *DHL*}
 
 # routing layers
-set signal_layers {M1 M7}
+set signal_layers {M2 M7}
 set clock_layers {M2 M7}
 set power_layers {M8 M9}
 set pin_layers_horizontal {M4 M6}
@@ -89,7 +89,7 @@ set rail_width 0.018
 set strap_layer M7
 set strap_width 0.288
 set strap_spacing 0.288
-set strap_pitch 10.8
+set strap_pitch 5.4
 set mesh_layer_horizontal M8
 set mesh_layer_vertical M9
 set mesh_width 2.0
@@ -125,6 +125,14 @@ set scan_in_pattern {scan_in[*]}
 set scan_out_pattern {scan_out[*]}
 set synchronizer_pattern {*sync*}
 set scan_chain_tolerance 0.10
+
+# scan order after the clock tree: chain ends on flops that reset, groups of a leaf moved up to
+# scan_reorder_reach places, and a hold cell priced as so much scan wire
+set reset_pattern {*_rst_n}
+set reset_level 0
+set scan_reorder_reach 32
+set scan_hold_cell_wire 10
+set scan_hold_wire_per_ps 5
 
 # placement
 # Units start in the order of the data from west to east, each spread over a share of a run of
@@ -163,7 +171,7 @@ set hold_margin 5
 # routing
 set route_thread_count 8
 set groute_setup_margin 5
-set route_hold_margin 2
+set route_hold_margin 6
 set droute_end_iteration 64
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules

@@ -8,7 +8,7 @@ RUMUR_FLAGS_ring_messages :=
 RUMUR_FLAGS_read_pipeline := --deadlock-detection stuck
 
 .PHONY: model
-.SECONDARY:
+.SECONDARY: $(foreach m,$(MODELS),$(MODEL_DIR)/$(m).c $(MODEL_DIR)/$(m).verifier)
 model: $(foreach m,$(MODELS),$(MODEL_DIR)/$(m).log)
 
 $(MODEL_DIR)/%.c: model/%.m

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set results $::env(FLOW_RESULTS)
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$results/5_place.def"}]
 set start_def [expr {[info exists ::env(CHECK_START_DEF)] ? $::env(CHECK_START_DEF) : "$results/3_scan.def"}]
-set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$results/scan_chains.txt"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$results/scan_chains_stitch.txt"}]
 
 set failures 0
 proc fail {message} {
@@ -235,7 +235,7 @@ set tech [ord::get_db_tech]
 set signal_low [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
 set signal_high [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
 set power_low [[$tech findLayer [lindex $power_layers 0]] getRoutingLevel]
-if {$signal_low != 1 || [lindex $signal_layers 1] ne "M7" || $power_layers ne {M8 M9}} {
+if {$signal_low < 1 || [lindex $signal_layers 1] ne "M7" || $power_layers ne {M8 M9}} {
   fail "settings route signals on [join $signal_layers -] and power on [join $power_layers -]"
 }
 foreach bterm [$block getBTerms] {

@@ -47,7 +47,7 @@ output_ns = [-0.040, 1.15]
 
 [[timing.port]]
 name = ["scan_in*"]
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.5, 2.0]
 
 [[timing.port]]
@@ -148,24 +148,119 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and scan_en is low in functional mode"
 
-# chip bumps, one row of each supply every 100 um along the strip, VDD at a quarter and VSS at
-# three quarters of the die's height, each on the nearest M9 strap of its net.
+# chip bumps, one row of each supply every 100 um along the strip, VDD at a quarter and VSS at three
+# quarters of the die's height, each a 16 um pad on every M9 strap of its net under it; the points are
+# printed by scripts/bump_sources.tcl from the placed layout
 [power]
 sources.VDD = [
-    ["M9", 45.688, 32.13],
-    ["M9", 153.008, 32.13],
-    ["M9", 238.864, 32.13],
-    ["M9", 346.184, 32.13],
-    ["M9", 453.504, 32.13],
-    ["M9", 539.360, 32.13],
-    ["M9", 646.680, 32.13],
+    ["M9", 50.660, 37.200],
+    ["M9", 50.660, 41.200],
+    ["M9", 50.660, 45.200],
+    ["M9", 50.660, 49.200],
+    ["M9", 56.660, 37.200],
+    ["M9", 56.660, 41.200],
+    ["M9", 56.660, 45.200],
+    ["M9", 56.660, 49.200],
+    ["M9", 62.660, 37.200],
+    ["M9", 62.660, 41.200],
+    ["M9", 62.660, 45.200],
+    ["M9", 62.660, 49.200],
+    ["M9", 152.660, 37.200],
+    ["M9", 152.660, 41.200],
+    ["M9", 152.660, 45.200],
+    ["M9", 152.660, 49.200],
+    ["M9", 158.660, 37.200],
+    ["M9", 158.660, 41.200],
+    ["M9", 158.660, 45.200],
+    ["M9", 158.660, 49.200],
+    ["M9", 164.660, 37.200],
+    ["M9", 164.660, 41.200],
+    ["M9", 164.660, 45.200],
+    ["M9", 164.660, 49.200],
+    ["M9", 254.660, 37.200],
+    ["M9", 254.660, 41.200],
+    ["M9", 254.660, 45.200],
+    ["M9", 254.660, 49.200],
+    ["M9", 260.660, 37.200],
+    ["M9", 260.660, 41.200],
+    ["M9", 260.660, 45.200],
+    ["M9", 260.660, 49.200],
+    ["M9", 350.660, 37.200],
+    ["M9", 350.660, 41.200],
+    ["M9", 350.660, 45.200],
+    ["M9", 350.660, 49.200],
+    ["M9", 356.660, 37.200],
+    ["M9", 356.660, 41.200],
+    ["M9", 356.660, 45.200],
+    ["M9", 356.660, 49.200],
+    ["M9", 362.660, 37.200],
+    ["M9", 362.660, 41.200],
+    ["M9", 362.660, 45.200],
+    ["M9", 362.660, 49.200],
+    ["M9", 452.660, 37.200],
+    ["M9", 452.660, 41.200],
+    ["M9", 452.660, 45.200],
+    ["M9", 452.660, 49.200],
+    ["M9", 458.660, 37.200],
+    ["M9", 458.660, 41.200],
+    ["M9", 458.660, 45.200],
+    ["M9", 458.660, 49.200],
+    ["M9", 464.660, 37.200],
+    ["M9", 464.660, 41.200],
+    ["M9", 464.660, 45.200],
+    ["M9", 464.660, 49.200],
 ]
 sources.VSS = [
-    ["M9", 48.288, 96.39],
-    ["M9", 155.608, 96.39],
-    ["M9", 241.464, 96.39],
-    ["M9", 348.784, 96.39],
-    ["M9", 456.104, 96.39],
-    ["M9", 541.960, 96.39],
-    ["M9", 649.280, 96.39],
+    ["M9", 53.660, 123.600],
+    ["M9", 53.660, 127.600],
+    ["M9", 53.660, 131.600],
+    ["M9", 53.660, 135.600],
+    ["M9", 59.660, 123.600],
+    ["M9", 59.660, 127.600],
+    ["M9", 59.660, 131.600],
+    ["M9", 59.660, 135.600],
+    ["M9", 149.660, 123.600],
+    ["M9", 149.660, 127.600],
+    ["M9", 149.660, 131.600],
+    ["M9", 149.660, 135.600],
+    ["M9", 155.660, 123.600],
+    ["M9", 155.660, 127.600],
+    ["M9", 155.660, 131.600],
+    ["M9", 155.660, 135.600],
+    ["M9", 161.660, 123.600],
+    ["M9", 161.660, 127.600],
+    ["M9", 161.660, 131.600],
+    ["M9", 161.660, 135.600],
+    ["M9", 251.660, 123.600],
+    ["M9", 251.660, 127.600],
+    ["M9", 251.660, 131.600],
+    ["M9", 251.660, 135.600],
+    ["M9", 257.660, 123.600],
+    ["M9", 257.660, 127.600],
+    ["M9", 257.660, 131.600],
+    ["M9", 257.660, 135.600],
+    ["M9", 263.660, 123.600],
+    ["M9", 263.660, 127.600],
+    ["M9", 263.660, 131.600],
+    ["M9", 263.660, 135.600],
+    ["M9", 353.660, 123.600],
+    ["M9", 353.660, 127.600],
+    ["M9", 353.660, 131.600],
+    ["M9", 353.660, 135.600],
+    ["M9", 359.660, 123.600],
+    ["M9", 359.660, 127.600],
+    ["M9", 359.660, 131.600],
+    ["M9", 359.660, 135.600],
+    ["M9", 449.660, 123.600],
+    ["M9", 449.660, 127.600],
+    ["M9", 449.660, 131.600],
+    ["M9", 449.660, 135.600],
+    ["M9", 455.660, 123.600],
+    ["M9", 455.660, 127.600],
+    ["M9", 455.660, 131.600],
+    ["M9", 455.660, 135.600],
+    ["M9", 461.660, 123.600],
+    ["M9", 461.660, 127.600],
+    ["M9", 461.660, 131.600],
+    ["M9", 461.660, 135.600],
 ]
