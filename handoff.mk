@@ -70,8 +70,9 @@ signoff:
 	test ! -f $(SIGNOFF_OUT).log || echo "  verdict      $$(tail -1 $(SIGNOFF_OUT).log)"; \
 	exit $$status
 
-# Only SIGNOFF PASS passes: an open item is still work to do.
+# Only SIGNOFF PASS passes: an open item is still work to do. SIGNOFF_FLAGS=--record renews the
+# figures of runs/signoff.csv.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -D layout=$(RUN) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(TOP).toml -D layout=$(RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'

@@ -57,19 +57,21 @@ set_false_path -hold -from [get_ports ing_rst_n]
 set_max_delay -ignore_clock_latency 2560 -from [get_ports out_rst_n]
 set_false_path -hold -from [get_ports out_rst_n]
 
-# The top holds the scan inputs still outside shift, so each is bounded like a reset: its wire to the
-# first flop of its chain gets one core period, and it has no hold check.
-set_max_delay -ignore_clock_latency 888.889 -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-
 # scan outputs, with the budgets of shift against the core clock
 set scan [at_mean_arrival core_clk]
 set_output_delay {*}$scan -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan -min 0 [get_ports {scan_out[*]}]
 
-# a scan output shows the last flop of its chain, which nothing outside reads while scan_en is low,
-# and shift times the chains
-set_false_path -to [get_ports {scan_out[*]}]
+# The scan ports reach flops only once the chains are stitched, after synthesis, so these exceptions
+# are read on a stitched netlist alone. The top holds the scan inputs still outside shift, so each is
+# bounded like a reset, and a scan output shows the last flop of its chain, which nothing outside reads
+# while scan_en is low; shift times the chains.
+set scan_in_net [get_nets -quiet {scan_in[0]}]
+if {[llength $scan_in_net] && [llength [get_pins -quiet -of_objects $scan_in_net]]} {
+  set_max_delay -ignore_clock_latency 888.889 -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # core_clk to out_clk: the output FIFO's write pointer in Gray code, the core reset and flush request,
 # which enter synchronizers, and the FIFO words, which the synchronized pointer qualifies, are bounded to
