@@ -52,6 +52,10 @@ if {$spef ne ""} {
   }
   read_spef $spef
   set parasitics [file tail $spef]
+
+  # The timer builds its graph only on a first search, and a property read ahead of that finds no
+  # vertex for the pin and crashes it.
+  sta::worst_slack_cmd max
 } else {
   source $rc_script
   set_wire_rc -signal -layer $signal_wire_layer
