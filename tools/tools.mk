@@ -74,7 +74,10 @@ eqcheck: $(EQ_NETLIST)
 	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $$(readlink -f $(EQ_DIR)) && $(EQ) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; exit $$status
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
+
+# the flow's name for the equivalence check
+equivalence: eqcheck
 
 # four-state simulation of a testbench top: $(call four_state_sim,TOP,THREADS,FILES)
 four_state_sim = $(SIM) sim --threads $(2) --build-threads $(2) --top $(1) --seed 1 $(3)
