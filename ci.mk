@@ -15,4 +15,4 @@ $(RUN)/5_place.v: $(RUN)/5_place.odb flow/netlist.tcl
 	  $(PNR) -threads $(THREADS) -exit flow/netlist.tcl > $(RUN)/netlist.log 2>&1 || { tail -20 $(RUN)/netlist.log; exit 1; }
 
 ci-equivalence: $(RUN)/5_place.v
-	$(MAKE) eqcheck EQ_NETLIST=$<
+	$(MAKE) equivalence EQ_NETLIST=$<

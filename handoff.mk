@@ -16,7 +16,7 @@ define view_session
 	  || { rm -f $@; tail -20 $(2); exit 1; }
 endef
 
-.PHONY: views handoff signoff signoff-run
+.PHONY: views handoff signoff signoff-run equivalence-final
 
 # side output of the stitch stage
 $(RUN)/scan_chains.txt: $(RUN)/6_1_reorder.odb ;
@@ -54,7 +54,7 @@ views: handoff
 # Every step runs, even after one has failed, and the run fails if any did. Each step is a make of
 # its own, so that make -n lists the steps' commands without running the sign-off.
 SIGNOFF_OUT = build/signoff/$(TOP)
-SIGNOFF_STEPS = synth gds handoff signoff-run own-checks
+SIGNOFF_STEPS = synth gds handoff equivalence-final signoff-run own-checks
 
 signoff:
 	@status=0; results=""; \
@@ -69,6 +69,10 @@ signoff:
 	for result in $$results; do echo "$$result" | awk -F: '{ printf "  %-12s %s\n", $$1, $$2 }'; done; \
 	test ! -f $(SIGNOFF_OUT).log || echo "  verdict      $$(tail -1 $(SIGNOFF_OUT).log)"; \
 	exit $$status
+
+# the hand-off netlist proved equal to the RTL
+equivalence-final: $(HANDOFF)/$(TOP).v
+	$(MAKE) equivalence EQ_NETLIST=$< EQ_DIR=build/eq_final
 
 # Only SIGNOFF PASS passes: an open item is still work to do. SIGNOFF_FLAGS=--record renews the
 # figures of runs/signoff.csv.
