@@ -55,8 +55,8 @@ First review
      - serious
      - ``set_units`` in both SDCs, and ``set_max_delay -ignore_clock_latency 888.889`` with
        ``set_false_path -hold`` in both directions, each with its reason.
-     - early sign-off on the synthesized netlist and the placed layout in CI; the crossings check at the first
-       full sign-off, which has not run yet
+     - early sign-off on the synthesized netlist and the placed layout in CI; the crossings and constrained
+       checks of the whole sign-off, passing in run r07
    * - R6
      - Rotated macros have their M4 supply bars running north-south, parallel to M5, so M5 straps would meet them
        only by chance.
@@ -100,7 +100,7 @@ First review
      - risk
      - The stages are placed in order under clock gates at one level of the tree, and the share is measured at the
        first tree.
-     - the hold-cell share script at the first clock tree, which has not run yet
+     - the hold-cell share script: 1.78% of cell area in run r07, with the hold cells of both modes
 
 Second review
 -------------
