@@ -176,7 +176,8 @@ set is unloaded after ``core_rst_n``.
   segment was for channel c - 1. Any other such segment is ignored, and cuts short a load in progress.
 - Only one load is in progress at a time.
 - A load is cut short by a bad header, by ``ing_rst_n`` and by ``core_rst_n``. A load that is cut short leaves its
-  set unloaded.
+  set unloaded. The core takes taps four at a time, so a first segment cut short before its fourth tap word has
+  not started the load, and the set keeps its taps and its state.
 - A load whose first segment arrives while its set is in use by a capture is dropped whole: its segments are
   ignored, the set keeps its taps and stays loaded, and the load counts once in the next trailer's dropped-loads
   field. A set is in use from the handshake that accepts a trigger on it until its capture's trailer has been
