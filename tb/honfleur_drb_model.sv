@@ -89,6 +89,7 @@ package honfleur_drb_model_pkg;
     longint load_seen_at;
     bit load_was_loaded;
     bit first_segment;
+    bit [31:0] first_words[3];
     bit signed [15:0] saved_tap_i[64][16];
     bit signed [15:0] saved_tap_q[64][16];
     bit segment_write;
@@ -222,6 +223,7 @@ package honfleur_drb_model_pkg;
       loaded = 0;
       load_active = 0;
       segment_write = 0;
+      first_segment = 0;
       dropped = 0;
       nonempty = 0;
       epoch++;
@@ -520,27 +522,8 @@ package honfleur_drb_model_pkg;
       segment_set = set;
       segment_channel = channel;
       first_segment = channel == 0;
-      if (channel == 0) begin
+      if (channel == 0)
         cut_load(now);
-        load_seen_at = -1;
-        if (in_use(set)) begin
-          if (running == 2)
-            fail($sformatf("bench: load of set %0d at cycle %0d near the end of the capture using it", set, now));
-          dropped++;
-          note($sformatf("load of set %0d dropped", set));
-          return;
-        end
-        load_active = 1;
-        load_set = set;
-        load_last = 0;
-        load_begun_at = now;
-        load_was_loaded = loaded[set];
-        saved_tap_i = tap_i[set];
-        saved_tap_q = tap_q[set];
-        loaded[set] = 0;
-        segment_write = 1;
-        log_window(now);
-      end
       else if (load_active && load_set == set && load_last == channel - 1) begin
         load_last = channel;
         segment_write = 1;
@@ -549,14 +532,47 @@ package honfleur_drb_model_pkg;
         cut_load(now);
     endfunction
 
+    // The core takes tap words four at a time, so a first segment starts its load with tap h_3. One cut
+    // short before that leaves the set with its taps and its state.
+    function void load_start(longint now);
+      first_segment = 0;
+      if (in_use(segment_set)) begin
+        if (running == 2)
+          fail($sformatf("bench: load of set %0d at cycle %0d near the end of the capture using it", segment_set,
+                         now));
+        dropped++;
+        note($sformatf("load of set %0d dropped", segment_set));
+        return;
+      end
+      load_active = 1;
+      load_set = segment_set;
+      load_last = 0;
+      load_begun_at = now;
+      load_was_loaded = loaded[segment_set];
+      saved_tap_i = tap_i[segment_set];
+      saved_tap_q = tap_q[segment_set];
+      loaded[segment_set] = 0;
+      segment_write = 1;
+      for (int k = 0; k < 3; k++) begin
+        tap_i[segment_set][0][k] = first_words[k][31:16];
+        tap_q[segment_set][0][k] = first_words[k][15:0];
+      end
+      log_window(now);
+    endfunction
+
     function void segment_word(longint now, int k, bit [31:0] word);
       if (core_in_reset) begin
         segment_write = 0;
         return;
       end
+      if (k < 3 && first_segment) begin
+        first_words[k] = word;
+        return;
+      end
       if (k == 3 && first_segment) begin
         load_seen_at = now + load_seen_delay;
         note($sformatf("core sees the load of set %0d start in cycle %0d", segment_set, load_seen_at));
+        load_start(now);
       end
       if (!segment_write)
         return;

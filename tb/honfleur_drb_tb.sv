@@ -743,6 +743,39 @@ module honfleur_drb_tb;
     wait_capture(cap, 20000);
     capture_status(cap, 0, "capture on set 2");
 
+    // A first segment of loaded set 2 cut by an ingest reset before tap h_3 has not started its load, so the set
+    // keeps its taps and a capture on it matches them. Cut after h_3, the load has started and the set is unloaded.
+    for (int words = 0; words <= 4; words++) begin
+      ing_word(header(1, {14'b0, 2'd2, 2'b0, 6'd0}));
+      for (int k = 0; k < words; k++)
+        ing_word({16'(16'h7FF0 + k), 16'(16'h8010 - k)});
+      ing_idle(2);
+      pulse_reset(0, 4);
+      ing_idle(4);
+      lock_parser();
+      send_length(2);
+      first = next_sample + 24'd40;
+      next_sample = first;
+      send_frames(24, 33, 1);
+      core_wait(60);
+      if (words < 4) begin
+        expect_trigger(trigger_word(first + 24'd20, 16'd0, 2, 8'(8'hF0 + words)), 1,
+                       $sformatf("set 2 after a first segment cut after %0d tap words", words));
+        cap = model.last_capture();
+        if (cap != null && cap.tag == 8'(8'hF0 + words)) begin
+          wait_capture(cap, 20000);
+          capture_status(cap, 0, $sformatf("capture on the old taps of set 2, cut after %0d tap words", words));
+        end
+      end
+      else begin
+        expect_trigger(trigger_word(first + 24'd20, 16'd0, 2, 8'hF4), 0,
+                       "set 2 after a first segment cut after its fourth tap word");
+        start_capture(trigger_word(first + 24'd20, 16'd0, 0, 8'hF5), "set 0 beside the unloaded set 2", cap);
+        wait_capture(cap, 20000);
+        capture_status(cap, 0, "capture on set 0 beside the unloaded set 2");
+      end
+    end
+
     // an ingest reset that the core sees in each cycle around the decision
     send_length(1);
     ing_idle(20);
