@@ -73,3 +73,8 @@ output_ns = [-0.040, 1.15]
 [[goal]]
 figure = "bench_realtime_ratio"
 min = 1.757
+
+# outline at the specification's starting utilization of 52% (standard cells and macros over the core)
+[[goal]]
+figure = "die_area_um2"
+max = 89500
