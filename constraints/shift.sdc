@@ -56,8 +56,8 @@ set_output_delay {*}$trigger -max 400 [get_ports {trig_ready trig_accept}]
 set_output_delay {*}$trigger -min 0 [get_ports {trig_ready trig_accept}]
 
 set output [at_mean_arrival scan_clk_out]
-set_output_delay {*}$output -max 1150 [get_ports {out_valid out_data[*] out_ctrl}]
-set_output_delay {*}$output -min -40 [get_ports {out_valid out_data[*] out_ctrl}]
+set_output_delay {*}$output -max 1150 [get_ports {out_valid out_data[*] out_ctrl out_credit_ready}]
+set_output_delay {*}$output -min -40 [get_ports {out_valid out_data[*] out_ctrl out_credit_ready}]
 set_input_delay {*}$output -max 1150 [get_ports out_credit]
 set_input_delay {*}$output -min 40 [get_ports out_credit]
 

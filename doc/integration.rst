@@ -23,15 +23,18 @@ Resets
 
 Each reset port is asynchronous and active low, and is synchronized inside. A reset must be held for at least four
 cycles of its own clock, with the clock running. ``out_rst_n`` must also reset the link formatter's receive side,
-so that credits and words in flight are dropped on both sides together. The formatter grants its credits after its
-own reset. The block never preloads credits.
+so that credits and words in flight are dropped on both sides together. The block never preloads credits.
 
 Link formatter
 --------------
 
+The formatter returns credits under the handshake of the interface specification (section "Credits"), which
+``out_credit_ready`` qualifies. The formatter may leave its own reset before or after the block, and no credit that
+it grants is lost, provided that it holds ``out_credit`` low in its own reset, is reset only through ``out_rst_n``,
+and bounds the credits taken and in flight to 255 as that section states.
+
 Headers and trailers are marked by ``out_ctrl``. A header always starts a new capture, so a capture cut off by
-``core_rst_n`` or ``out_rst_n`` (which send no trailer) ends at the next header. At most 255 credits may be
-outstanding.
+``core_rst_n`` or ``out_rst_n`` (which send no trailer) ends at the next header.
 
 Search block
 ------------

@@ -28,7 +28,8 @@ trig_accept      out    1           core_clk    decision, read in the handshake 
 out_valid        out    1           out_clk     ``out_data`` carries a word in this cycle
 out_data         out    64          out_clk     output word
 out_ctrl         out    1           out_clk     the word is a header or trailer, not sample data
-out_credit       in     1           out_clk     one credit returned in each cycle that it is high
+out_credit       in     1           out_clk     a credit is offered
+out_credit_ready out    1           out_clk     high while credits can be taken (output domain out of reset)
 scan_en          in     1           static      0 in functional mode, 1 in scan shift
 scan_in          in     16          scan clk    scan chain inputs
 scan_out         out    16          scan clk    scan chain outputs
@@ -53,7 +54,8 @@ ports                                       clock       max              min
 ing_valid, ing_data (input)                 ing_clk     1.42 ns          0.10 ns
 trig_valid, trig_data (input)               core_clk    0.49 ns          0.03 ns
 trig_ready, trig_accept (output)            core_clk    0.40 ns          0 ns
-out_valid, out_data, out_ctrl (output)      out_clk     1.15 ns          -0.04 ns
+out_valid, out_data, out_ctrl,              out_clk     1.15 ns          -0.04 ns
+out_credit_ready (output)
 out_credit (input)                          out_clk     1.15 ns          0.04 ns
 scan_in, scan_en (input, shift mode)        scan clock  2.0 ns           0.5 ns
 scan_out (output, shift mode)               scan clock  2.0 ns           0 ns
@@ -176,9 +178,17 @@ set is unloaded after ``core_rst_n``.
   segment was for channel c - 1. Any other such segment is ignored, and cuts short a load in progress.
 - Only one load is in progress at a time.
 - A load is cut short by a bad header, by ``ing_rst_n`` and by ``core_rst_n``. A load that is cut short leaves its
-  set unloaded. The core takes taps four at a time, so a first segment cut short before its fourth tap word has
-  not started the load, and the set keeps its taps and its state.
-- A load whose first segment arrives while its set is in use by a capture is dropped whole: its segments are
+  set unloaded, and the rest of its segments is ignored, even where the packet goes on after a core reset has
+  ended. The core takes taps four at a time, so a first segment cut short before its fourth tap word has not
+  started the load, and the set keeps its taps and its state. The ingest keeps the words of a group, so a core
+  reset whose effect has ended by the edge that ends cycle j + 4, where the ingest takes a first segment's tap h_3
+  at the edge that ends cycle j, does not cut that segment, and its load starts at h_3 with all four words. A
+  later end cuts it short.
+- The core sees tap words four at a time, so a load in progress ends at tap h_3 of the segment that starts
+  another load or does not continue it, not at that segment's header. A first segment that is cut short before
+  its tap h_3 was cut by ``ing_rst_n`` or ``core_rst_n``, which cut the earlier load short too. Either way the
+  earlier load's set stays unloaded, and the set of the segment that was cut short keeps its taps and its state.
+- A load whose start the core sees while its set is in use by a capture is dropped whole: its segments are
   ignored, the set keeps its taps and stays loaded, and the load counts once in the next trailer's dropped-loads
   field. A set is in use from the handshake that accepts a trigger on it until its capture's trailer has been
   written.
@@ -379,9 +389,24 @@ position), and the trailer.
 Credits
 ~~~~~~~
 
-``out_valid`` is high for one ``out_clk`` cycle per word, and only while the credit count is above zero. Each word
-sent takes one credit, and each cycle with ``out_credit`` high gives one. The count is zero after ``out_rst_n``,
-so the link formatter grants credits after its own reset. At most 255 credits may be outstanding.
+Credits are returned by the link formatter under a handshake. A credit is taken at each rising edge of ``out_clk``
+that ends a cycle in which ``out_credit`` and ``out_credit_ready`` are both high, and at no other edge. The
+formatter counts a credit as granted only when it is taken, so it may keep ``out_credit`` high while
+``out_credit_ready`` is low and the credit waits. ``out_valid`` is high for one ``out_clk`` cycle per word, and only
+while the count of credits taken and not yet used is above zero. Each word sent uses one credit. The count holds
+at most 255: credits taken and not yet used, together with a credit that the formatter offers and has not yet
+seen taken, must never exceed 255.
+
+``out_credit_ready`` is low while the output domain is in reset and high otherwise. It falls at the edge at which
+the reset takes effect and rises at the edge at which it ends, the second or third ``out_clk`` edge after
+``out_rst_n`` falls or rises, as the synchronizer resolves. The count is zero from the edge after the fall until
+the rise. A word whose ``out_valid`` rises at the edge of the fall is the last one sent, and ``out_valid`` is low
+from the next edge until the reset has ended. So the credits outstanding at a reset are void on both sides, and
+a credit offered while ``out_credit_ready`` is low waits for the end of the reset, whichever side releases first.
+
+The formatter keeps ``out_credit`` low while its own receive side is in reset. Its receive side is reset only
+through ``out_rst_n``, and its reset must take effect before this block's ends, so that the two resets overlap.
+A synchronizer of up to three stages does so with the four-cycle minimum pulse.
 
 Resets
 ------
@@ -401,14 +426,16 @@ outputs of that domain are undefined, so the first reset of every domain must be
     value, and every tap set is unloaded. ``trig_ready`` is low. The output queue is emptied on both sides, so
     words not yet sent are lost, and ``out_valid`` stays low until a new capture sends its header. Frames and
     packets that arrive while the core is in reset are lost, and a frame whose first word was lost is not counted
-    as written.
+    as written. A tap load follows the rule of the tap loads above, since the core sees tap words four at a time.
 
 ``out_rst_n`` alone
-    The credit count returns to zero, the output queue is emptied on both sides and a running capture ends with
-    no trailer. Triggers are refused while the core domain sees the output domain in reset.
+    ``out_credit_ready`` is low and the credit count returns to zero, the output queue is emptied on both sides and
+    a running capture ends with no trailer. Triggers are refused while the core domain sees the output domain in
+    reset.
 
-The integration requires ``out_rst_n`` to reset the link formatter's receive side with this block, so that a
-credit lost in reset is a leak and never an overflow.
+The integration requires ``out_rst_n`` to reset the link formatter's receive side with this block, so that
+neither side keeps credits or words of the other across a reset. The two may leave reset some cycles apart in
+either order, since no credit is taken until ``out_credit_ready`` is high.
 
 Reset values:
 
@@ -419,6 +446,7 @@ delay constants K_c              0
 output scales S_c                256
 capture length N                 64
 tap sets                         unloaded
+dropped-loads count              0
 diagnostic inversion mask        none
 ===============================  ===========
 

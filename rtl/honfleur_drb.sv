@@ -15,6 +15,7 @@ module honfleur_drb (
   output logic [63:0] out_data,
   output logic        out_ctrl,
   input  logic        out_credit,
+  output logic        out_credit_ready,
   input  logic        scan_en,
   // scan chains are stitched after synthesis
   // verilator lint_off UNUSEDSIGNAL
@@ -129,6 +130,10 @@ module honfleur_drb (
   assign core_rst = ~core_rst_n_sync;
   assign ing_rst = ~ing_rst_n_sync;
   assign out_rst = ~out_rst_n_sync;
+
+  // The credit counter counts at exactly the edges that find the output synchronizer's
+  // second stage high, so the formatter takes that register as its credit handshake.
+  assign out_credit_ready = out_rst_n_sync;
 
   // ingest
   ingest u_ingest (

@@ -23,6 +23,7 @@ module honfleur_drb_reset_x_tb;
   wire         out_valid;
   wire  [63:0] out_data;
   wire         out_ctrl;
+  wire         out_credit_ready;
   wire  [15:0] scan_out;
 
   honfleur_drb dut (
@@ -42,6 +43,7 @@ module honfleur_drb_reset_x_tb;
     .out_data    (out_data),
     .out_ctrl    (out_ctrl),
     .out_credit  (out_credit),
+    .out_credit_ready (out_credit_ready),
     .scan_en     (1'b0),
     .scan_in     (16'd0),
     .scan_out    (scan_out)
@@ -100,12 +102,14 @@ module honfleur_drb_reset_x_tb;
   always @(posedge out_clk) begin
     if (checking) begin
       out_samples++;
-      if ($isunknown({out_valid, out_ctrl})) begin
+      if ($isunknown({out_valid, out_ctrl, out_credit_ready})) begin
         if (unknown_out < 5) begin
-          $display("unknown at %0t: out_valid %b out_ctrl %b", $time, out_valid, out_ctrl);
+          $display("unknown at %0t: out_valid %b out_ctrl %b out_credit_ready %b", $time, out_valid, out_ctrl,
+                   out_credit_ready);
         end
         unknown_seen["out_valid"] |= $isunknown(out_valid);
         unknown_seen["out_ctrl"] |= $isunknown(out_ctrl);
+        unknown_seen["out_credit_ready"] |= $isunknown(out_credit_ready);
         unknown_out++;
       end
     end
@@ -160,7 +164,7 @@ module honfleur_drb_reset_x_tb;
         unknown_names = {unknown_names, unknown_names.len() == 0 ? "" : " ", name};
       end
     end
-    $display("x_after_reset %s %0d unknown samples of trig_ready, trig_accept, scan_out in %0d core cycles and of out_valid, out_ctrl in %0d out cycles%s %s",
+    $display("x_after_reset %s %0d unknown samples of trig_ready, trig_accept, scan_out in %0d core cycles and of out_valid, out_ctrl, out_credit_ready in %0d out cycles%s %s",
              target, unknown_core + unknown_out, core_samples, out_samples,
              unknown_names.len() == 0 ? "" : {" (unknown: ", unknown_names, ")"},
              unknown_core + unknown_out == 0 ? "PASS" : "FAIL");

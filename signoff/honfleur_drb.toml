@@ -41,7 +41,7 @@ modes = ["shift"]
 input_ns = [0.030, 0.490]
 
 [[timing.port]]
-name = ["out_valid", "out_data*", "out_ctrl"]
+name = ["out_valid", "out_data*", "out_ctrl", "out_credit_ready"]
 modes = ["shift"]
 output_ns = [-0.040, 1.15]
 
