@@ -171,7 +171,7 @@ set hold_margin 5
 # routing
 set route_thread_count 8
 set groute_setup_margin 5
-set route_hold_margin 6
+set route_hold_margin 10
 set droute_end_iteration 64
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules
