@@ -7,7 +7,9 @@ SYNTH ?= gatesyn
 PNR ?= laypnr
 SIM ?= poppy
 EQ ?= eqcheck
-STA ?= sta
+
+# The router's save_image does nothing, so the layout pictures are drawn by OpenROAD.
+PICTURE ?= openroad
 
 # the router's own commands, sourced by every flow script
 PNR_HOOKS ?= tools/pnr_hooks.tcl
@@ -26,7 +28,7 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/libraries.tcl tools/synth_timing.tcl $(S
 	$(SYNTH) tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 	TIMING_TOP=$(TOP) TIMING_NETLIST=$@ TIMING_SDC=$(SYNTH_SDC) \
-	  $(STA) -no_init -no_splash -threads $(TOOL_THREADS) -exit tools/synth_timing.tcl > $(SYNTH_DIR)/timing.txt 2>&1
+	  $(PNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit tools/synth_timing.tcl > $(SYNTH_DIR)/timing.txt 2>&1
 	cat $(SYNTH_DIR)/units.txt
 
 synth: $(SYNTH_NETLIST)
@@ -81,3 +83,6 @@ equivalence: eqcheck
 
 # four-state simulation of a testbench top: $(call four_state_sim,TOP,THREADS,FILES)
 four_state_sim = $(SIM) sim --threads $(2) --build-threads $(2) --top $(1) --seed 1 $(3)
+
+# simulation models of the cells of some Liberty files, clock gates aside: $(call cell_models,LIBERTY,OUTPUT)
+cell_models = $(SYNTH) models $(foreach lib,$(1),--lib $(lib)) -o $(2)
