@@ -92,10 +92,10 @@ $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/merge_gds.py
 	tail -1 $(RUN)/gds.log
 
 $(RUN)/6_final.png: $(RUN)/6_final.odb flow/route_image.tcl
-	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/route_image.tcl > $(RUN)/route_image.log 2>&1
+	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -threads $(THREADS) -exit flow/route_image.tcl > $(RUN)/route_image.log 2>&1
 
 $(RUN)/5_place.png: $(RUN)/5_place.odb flow/image.tcl
-	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/image.tcl > $(RUN)/image.log 2>&1
+	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -threads $(THREADS) -exit flow/image.tcl > $(RUN)/image.log 2>&1
 
 floorplan: $(RUN)/1_floorplan.odb
 pdn: $(RUN)/2_pdn.odb
@@ -129,8 +129,9 @@ ci-flow: $(RUN)/4_stitch.odb
 early: $(RUN)/5_place.odb
 	signoff run signoff/$(TOP).toml --early $(RUN)/5_place.def --out build/signoff/$(TOP).early
 
-check-floorplan: $(RUN)/5_place.odb
-	env $(FLOW_ENV) openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+# The placed layout is read as it stands and never rebuilt here, so the check is run after place.
+check-floorplan:
+	env $(FLOW_ENV) $(PNR) -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
 clean-flow:
 	rm -rf $(RUN)

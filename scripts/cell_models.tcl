@@ -1,28 +1,38 @@
-yosys -import
-
-set output $::env(CELL_MODELS)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Functions come from the typical Liberty of each threshold flavour that the flow uses.
-set clock_gates {}
+# typical Liberty of each threshold flavour that the flow uses
+set libraries {}
 foreach flavour {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set lib [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] end]
-    read_liberty -ignore_miss_func -ignore_buses $lib
-    set handle [open $lib rb]
-    if {[file extension $lib] eq ".gz"} {
-      zlib push gunzip $handle
-    }
-    lappend clock_gates {*}[regexp -all -inline {cell \((ICG[^)]*)\)} [read $handle]]
-    close $handle
+    lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] end]
   }
 }
-write_verilog -noattr $output
+if {$argc == 0} {
+  puts [join $libraries]
+  exit
+}
 
-# The clock gates' statetables are beyond read_liberty, so each gets a latch that holds the enable
-# while the clock is high.
+# Synthesis writes no model for a clock gate, whose statetable it can't read. Each gets a latch here
+# that holds the enable while the clock is high.
+set output [lindex $argv 0]
+set clock_gates {}
+foreach lib $libraries {
+  set handle [open $lib rb]
+  if {[file extension $lib] eq ".gz"} {
+    zlib push gunzip $handle
+  }
+  foreach {match name} [regexp -all -inline {cell \((ICG[^)]*)\)} [read $handle]] {
+    lappend clock_gates $name
+  }
+  close $handle
+}
+if {![llength $clock_gates]} {
+  puts stderr "no clock gate in $libraries"
+  exit 1
+}
+
 set handle [open $output a]
-foreach {match name} $clock_gates {
+foreach name $clock_gates {
   puts $handle "
 module $name (input CLK, input ENA, input SE, output GCLK);
   reg enable;
@@ -33,3 +43,4 @@ module $name (input CLK, input ENA, input SE, output GCLK);
 endmodule"
 }
 close $handle
+puts "[llength $clock_gates] clock gate models added to $output"

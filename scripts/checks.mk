@@ -22,9 +22,11 @@ OWN_CHAINS ?= $(OWN_RUN)/scan_chains.txt
 OWN_SYNTH_NETLIST ?= build/synth/$(OWN_TOP).v
 OWN_SDC ?= constraints/func.sdc
 
-# the layout and parasitics of the last sign-off run, read in place of the flow's estimate
+# The layout and parasitics of the last sign-off run, read in place of the flow's estimate. CORNER in
+# the file name stands for each corner.
 SIGNOFF_LAYOUT ?= build/signoff/$(OWN_TOP)/layout/final.def
 SIGNOFF_PARASITICS ?= build/signoff/$(OWN_TOP)/parasitics
+SIGNOFF_SPEF ?= $(SIGNOFF_PARASITICS)/CORNER.spef
 
 OWN_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OWN_MACRO_MODELS = tb/macros/fakeram7_2048x39.v tb/macros/fakeram_256x128.v
@@ -36,7 +38,7 @@ OWN_NETLIST = $(OWN_DIR)/netlist/$(basename $(notdir $(OWN_LAYOUT))).v
 own_verdict = { grep -E ' (PASS|FAIL)( |$$)' $(1) || { tail -5 $(1); false; }; } \
   && ! grep -q -E '(^| )FAIL( |$$)' $(1) && test $(2) -eq 0
 
-own_openroad = env $(1) openroad -no_init -threads $(OWN_THREADS) -exit
+own_layout_tool = env $(1) $(PNR) -no_init -threads $(OWN_THREADS) -exit
 
 # The flow's own files are never prerequisites here, so that no check starts the flow again. A layout
 # written out by the checks is renewed once its database is newer: $(call own_prepare,LAYOUT)
@@ -49,7 +51,7 @@ own_prepare = case "$(1)" in $(OWN_DIR)/layout/*) \
 FORCE:
 
 .PHONY: own-checks own-hold-share own-slvt-share own-scan-balance own-clock-tree own-scan-shift \
-        own-x-rtl own-x-synth own-x-layout own-cell-models own-netlist
+        own-x-rtl own-x-synth own-x-layout own-cell-models own-netlist own-case
 
 # every own check on what exists, each run to its end, failing if any failed
 own-checks:
@@ -63,21 +65,21 @@ own-checks:
 own-hold-share:
 	@$(call own_prepare,$(OWN_LAYOUT))
 	@mkdir -p $(OWN_DIR)
-	@$(call own_openroad,OWN_DEF=$(OWN_LAYOUT) HOLD_SHARE_LIMIT_PCT=$(HOLD_SHARE_LIMIT_PCT)) \
+	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) HOLD_SHARE_LIMIT_PCT=$(HOLD_SHARE_LIMIT_PCT)) \
 	  scripts/hold_share.tcl > $(OWN_DIR)/hold_share.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/hold_share.log,$$rc)
 
 own-slvt-share:
 	@$(call own_prepare,$(OWN_LAYOUT))
 	@mkdir -p $(OWN_DIR)
-	@$(call own_openroad,OWN_DEF=$(OWN_LAYOUT) SLVT_SHARE_LIMIT_PCT=$(SLVT_SHARE_LIMIT_PCT)) \
+	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) SLVT_SHARE_LIMIT_PCT=$(SLVT_SHARE_LIMIT_PCT)) \
 	  scripts/slvt_share.tcl > $(OWN_DIR)/slvt_share.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/slvt_share.log,$$rc)
 
 own-scan-balance:
 	@$(call own_prepare,$(OWN_LAYOUT))
 	@mkdir -p $(OWN_DIR)
-	@$(call own_openroad,OWN_DEF=$(OWN_LAYOUT) OWN_START_DEF=$(OWN_START_LAYOUT) OWN_CHAINS=$(OWN_CHAINS)) \
+	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) OWN_START_DEF=$(OWN_START_LAYOUT) OWN_CHAINS=$(OWN_CHAINS)) \
 	  scripts/scan_balance.tcl > $(OWN_DIR)/scan_balance.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan_balance.log,$$rc)
 
@@ -88,15 +90,16 @@ own-clock-tree:
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
 	for corner in $(OWN_CORNERS); do \
-	  if test -f $(SIGNOFF_PARASITICS)/$$corner.spef; then \
-	    setting="OWN_DEF=$(SIGNOFF_LAYOUT) OWN_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef"; \
+	  spef=$(subst CORNER,$$corner,$(SIGNOFF_SPEF)); \
+	  if test -f $$spef; then \
+	    setting="OWN_DEF=$(SIGNOFF_LAYOUT) OWN_SPEF=$$spef"; \
 	  elif test -n "$(OWN_TREE_LAYOUT)"; then \
 	    setting="OWN_DEF=$(OWN_TREE_LAYOUT)"; \
 	  else \
 	    echo "clock_tree $$corner FAIL no layout with a clock tree in $(OWN_RUN)"; status=1; continue; \
 	  fi; \
 	  log=$(OWN_DIR)/clock_tree_$$corner.log; \
-	  $(call own_openroad,$$setting OWN_SDC=$(OWN_SDC) OWN_CORNER=$$corner \
+	  $(call own_layout_tool,$$setting OWN_SDC=$(OWN_SDC) OWN_CORNER=$$corner \
 	    CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \
 	    scripts/clock_tree.tcl > $$log 2>&1; \
 	  rc=$$?; $(call own_verdict,$$log,$$rc) || status=1; \
@@ -107,14 +110,16 @@ own-clock-tree:
 # the simulator.
 $(OWN_CELLS): scripts/cell_models.tcl
 	@mkdir -p $(dir $@)
-	CELL_MODELS=$@ yosys -q -c scripts/cell_models.tcl > $(OWN_DIR)/cells/cell_models.log 2>&1 \
-	  || { tail -5 $(OWN_DIR)/cells/cell_models.log; exit 1; }
+	@rm -f $@.new
+	@{ $(call cell_models,$(shell tclsh scripts/cell_models.tcl),$@.new) && tclsh scripts/cell_models.tcl $@.new; } \
+	  > $(OWN_DIR)/cells/cell_models.log 2>&1 || { tail -5 $(OWN_DIR)/cells/cell_models.log; exit 1; }
+	@mv $@.new $@
 
 $(OWN_DIR)/netlist/%.v: scripts/write_netlist.tcl scripts/read_layout.tcl FORCE
 	@$(call own_prepare,$(OWN_LAYOUT))
 	@mkdir -p $(dir $@)
 	@test -f $@ -a $@ -nt $(OWN_LAYOUT) -a $@ -nt scripts/write_netlist.tcl \
-	  || $(call own_openroad,OWN_DEF=$(OWN_LAYOUT) OWN_NETLIST=$@) scripts/write_netlist.tcl > $(basename $@).log 2>&1 \
+	  || $(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) OWN_NETLIST=$@) scripts/write_netlist.tcl > $(basename $@).log 2>&1 \
 	  || { tail -5 $(basename $@).log; exit 1; }
 
 own-cell-models: $(OWN_CELLS)
@@ -155,3 +160,16 @@ own-x-layout: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
 	@$(call four_state_sim,honfleur_drb_reset_x_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) \
 	  scripts/reset_x_tb.sv +target=$(basename $(notdir $(OWN_LAYOUT)))) > $(OWN_DIR)/x/layout.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/x/layout.log,$$rc)
+
+# A damaged layout for a fault of the sign-off, which plants it in its own copy of the project:
+# tests/cases/CASE.tcl reads OWN_CASE_DEF and writes a damaged copy that takes its place. The layout
+# is named, never found, since it is overwritten. The damaged file is renamed over the original rather
+# than written into it, so that a hard link to the original keeps the undamaged layout.
+own-case:
+	@test -f tests/cases/$(CASE).tcl || { echo "own-case: no tests/cases/$(CASE).tcl"; exit 1; }
+	@test -n "$(OWN_CASE_DEF)" -a -f "$(OWN_CASE_DEF)" || { echo "own-case: no layout OWN_CASE_DEF=$(OWN_CASE_DEF)"; exit 1; }
+	@mkdir -p $(OWN_DIR)
+	@$(call own_layout_tool,OWN_DEF=$(OWN_CASE_DEF) OWN_FAULT_DEF=$(OWN_CASE_DEF).case OWN_CHAINS=$(OWN_CHAINS)) \
+	  tests/cases/$(CASE).tcl > $(OWN_DIR)/case_$(CASE).log 2>&1 || { tail -5 $(OWN_DIR)/case_$(CASE).log; exit 1; }
+	@grep -v -E '^(\[INFO|read |generated-by)' $(OWN_DIR)/case_$(CASE).log
+	@mv $(OWN_CASE_DEF).case $(OWN_CASE_DEF)

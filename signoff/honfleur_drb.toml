@@ -264,3 +264,83 @@ sources.VSS = [
     ["M9", 461.660, 131.600],
     ["M9", 461.660, 135.600],
 ]
+
+# own checks, each on a copy of the layout or netlist damaged by a script in tests/cases
+[[fault]]
+name = "scan_chain_short_by_one"
+build = "make own-case CASE=shorten_chain OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-scan-balance OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "limit 10 % FAIL"
+needs = ["$layout/6_final.def", "$layout/3_scan.def", "$layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "filter_registers_padded_for_hold"
+build = "make own-case CASE=pad_filter_registers OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-hold-share OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "limit 8 % FAIL"
+needs = ["$layout/6_final.def"]
+release = true
+
+[[fault]]
+name = "filter_cells_slvt"
+build = "make own-case CASE=filter_to_slvt OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-slvt-share OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "limit 25 % FAIL"
+needs = ["$layout/6_final.def"]
+release = true
+
+[[fault]]
+name = "out_clock_root_delayed"
+build = "make own-case CASE=slow_out_clock_root OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+says = "limit 350 ps FAIL"
+needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
+release = true
+
+[[fault]]
+name = "out_register_clock_late"
+build = "make own-case CASE=late_out_register_clock OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+says = "limit 80 ps FAIL"
+needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
+release = true
+
+[[fault]]
+name = "scan_shift_short_chain"
+build = "make own-case CASE=shorten_chain OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-scan-shift OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "15 of 16 chains shift their listed length"
+needs = ["$layout/6_final.def", "$layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "out_ctrl_reset_dropped_rtl"
+build = "tclsh tests/cases/drop_out_ctrl_reset.tcl"
+command = "make own-x-rtl OWN_DIR=build/own_fault"
+says = "(unknown: out_ctrl) FAIL"
+release = true
+
+[[fault]]
+name = "out_ctrl_open_input_synthesis"
+build = "tclsh tests/cases/open_out_ctrl_netlist.tcl build/synth/honfleur_drb.v"
+command = "make own-x-synth OWN_DIR=build/own_fault"
+says = "(unknown: out_ctrl) FAIL"
+needs = ["build/synth/honfleur_drb.v"]
+release = true
+
+[[fault]]
+name = "out_ctrl_open_input_layout"
+build = "make own-case CASE=open_out_ctrl_layout OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-x-layout OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "(unknown: out_ctrl) FAIL"
+needs = ["$layout/6_final.def"]
+release = true
+
+[[fault]]
+name = "ring_bank_facing_away"
+build = "make own-case CASE=turn_ring_bank OWN_RUN=$layout OWN_CASE_DEF=$layout/5_place.def OWN_DIR=build/own_fault"
+command = "make check-floorplan RUN=$layout"
+says = "has its pins facing west, not east"
+needs = ["$layout/5_place.def", "$layout/3_scan.def", "$layout/scan_chains_stitch.txt"]
+release = true

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. .. scripts read_layout.tcl]
 
-# A deliberately broken layout: one flop of one chain is left out of the chain by joining the next
-# flop's scan input to its own, so that the chain is one flop shorter than the chain order file says.
+# One flop of one chain is left out of the chain by joining the next flop's scan input to its own, so
+# that the chain is one flop shorter than the chain order file says.
 set chain_file $::env(OWN_CHAINS)
 set chain 3
 set position 100
