@@ -142,3 +142,4 @@ include model/model.mk
 include scripts/checks.mk
 include ci.mk
 include handoff.mk
+include tests/cases/mutant_compare.mk

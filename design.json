@@ -76,13 +76,13 @@
       "+test=reset_ing",
       "+test=reset_core",
       "+test=reset_out",
+      "+test=credit_race",
+      "+test=reset_load,load_cut,reset_rewind",
       "+test=reload",
       "+test=restart",
       "+test=catchup",
       "+test=window",
-      "+test=secded",
-      "+test=triggers",
-      "+test=resync",
+      "+test=secded,resync,triggers",
       "+test=random +seed=4"
     ]
   },

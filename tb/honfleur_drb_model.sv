@@ -24,6 +24,16 @@ package honfleur_drb_model_pkg;
     int running;
   } capture_view_t;
 
+  // four tap words on their way to the core, or a bad header that cuts the load in progress
+  typedef struct {
+    longint seen;
+    bit cut;
+    int set;
+    int channel;
+    int quarter;
+    bit [31:0] words[4];
+  } tap_item_t;
+
   class honfleur_drb_model;
 
     // core cycles for an ingest item to reach the core state
@@ -84,17 +94,13 @@ package honfleur_drb_model_pkg;
     bit signed [15:0] tap_q[4][64][16];
     bit load_active;
     int load_set;
-    int load_last;
-    longint load_begun_at;
+    int load_next;
     longint load_seen_at;
-    bit load_was_loaded;
-    bit first_segment;
-    bit [31:0] first_words[3];
-    bit signed [15:0] saved_tap_i[64][16];
-    bit signed [15:0] saved_tap_q[64][16];
-    bit segment_write;
     int segment_set;
     int segment_channel;
+    longint segment_header_at;
+    bit [31:0] first_words[3];
+    tap_item_t tap_items[$];
     int dropped;
 
     // window and ring
@@ -106,8 +112,13 @@ package honfleur_drb_model_pkg;
 
     // resets as the core sees them
     bit core_in_reset;
+    longint core_reset_at;
     longint core_reset_end_at;
+    bit core_reset_before;
     bit out_in_reset;
+
+    // credits taken at the output port and not yet used by a word
+    int credits;
 
     // last window restart, and the window it ended
     longint restart_at;
@@ -158,9 +169,10 @@ package honfleur_drb_model_pkg;
       restart_frame_pending = 0;
       restart_was_nonempty = 0;
       restart_from_epoch = 0;
-      load_begun_at = -1000000;
       load_seen_at = -1000000;
-      first_segment = 0;
+      segment_header_at = -1000000;
+      core_reset_at = -1000000;
+      credits = 0;
       foreach (set_changed_at[i])
         set_changed_at[i] = -1000000;
       reset_core_state(-1000000);
@@ -222,8 +234,6 @@ package honfleur_drb_model_pkg;
       pending_scale_valid = 0;
       loaded = 0;
       load_active = 0;
-      segment_write = 0;
-      first_segment = 0;
       dropped = 0;
       nonempty = 0;
       epoch++;
@@ -275,7 +285,7 @@ package honfleur_drb_model_pkg;
           return;
         end
         note($sformatf("bad header %08h", word));
-        cut_load(now);
+        cut_item(now);
         locked = 0;
         links = 0;
         skip = 0;
@@ -506,86 +516,109 @@ package honfleur_drb_model_pkg;
     // tap loads
     function void cut_load(longint now);
       if (load_active) begin
-        note($sformatf("load of set %0d cut short at channel %0d", load_set, load_last));
+        note($sformatf("load of set %0d cut short before item %0d", load_set, load_next));
         load_active = 0;
       end
     endfunction
 
-    function void segment_header(longint now, int set, int channel);
-      segment_write = 0;
-      first_segment = 0;
-      if (core_in_reset) begin
-        packet_void = 1;
-        return;
-      end
-      check_item_time(now);
-      segment_set = set;
-      segment_channel = channel;
-      first_segment = channel == 0;
-      if (channel == 0)
-        cut_load(now);
-      else if (load_active && load_set == set && load_last == channel - 1) begin
-        load_last = channel;
-        segment_write = 1;
-      end
-      else
-        cut_load(now);
+    function void cut_item(longint now);
+      tap_item_t item;
+      item.seen = now + load_seen_delay;
+      item.cut = 1;
+      tap_items.push_back(item);
     endfunction
 
-    // The core takes tap words four at a time, so a first segment starts its load with tap h_3. One cut
-    // short before that leaves the set with its taps and its state.
-    function void load_start(longint now);
-      first_segment = 0;
-      if (in_use(segment_set)) begin
-        if (running == 2)
-          fail($sformatf("bench: load of set %0d at cycle %0d near the end of the capture using it", segment_set,
-                         now));
-        dropped++;
-        note($sformatf("load of set %0d dropped", segment_set));
-        return;
-      end
-      load_active = 1;
-      load_set = segment_set;
-      load_last = 0;
-      load_begun_at = now;
-      load_was_loaded = loaded[segment_set];
-      saved_tap_i = tap_i[segment_set];
-      saved_tap_q = tap_q[segment_set];
-      loaded[segment_set] = 0;
-      segment_write = 1;
-      for (int k = 0; k < 3; k++) begin
-        tap_i[segment_set][0][k] = first_words[k][31:16];
-        tap_q[segment_set][0][k] = first_words[k][15:0];
-      end
-      log_window(now);
+    // The parser keeps the words of a segment whatever the core does, and the core takes them four at a time.
+    function void segment_header(longint now, int set, int channel);
+      segment_set = set;
+      segment_channel = channel;
+      segment_header_at = now;
     endfunction
 
     function void segment_word(longint now, int k, bit [31:0] word);
-      if (core_in_reset) begin
-        segment_write = 0;
+      tap_item_t item;
+      if (k % 4 != 3) begin
+        first_words[k % 4] = word;
         return;
       end
-      if (k < 3 && first_segment) begin
-        first_words[k] = word;
+      item.seen = now + load_seen_delay;
+      item.cut = 0;
+      item.set = segment_set;
+      item.channel = segment_channel;
+      item.quarter = k / 4;
+      for (int i = 0; i < 3; i++)
+        item.words[i] = first_words[i];
+      item.words[3] = word;
+      if (segment_channel == 0 && k == 3) begin
+        load_seen_at = item.seen;
+        note($sformatf("core sees tap h_3 of set %0d channel 0 in cycle %0d", segment_set, load_seen_at));
+      end
+      tap_items.push_back(item);
+    endfunction
+
+    function void write_taps(tap_item_t item);
+      for (int i = 0; i < 4; i++) begin
+        tap_i[item.set][item.channel][4 * item.quarter + i] = item.words[i][31:16];
+        tap_q[item.set][item.channel][4 * item.quarter + i] = item.words[i][15:0];
+      end
+    endfunction
+
+    // A first segment's h_3 starts a load and cuts the one in progress. Any other tap item continues the load
+    // in progress or cuts it, so a load ends at h_3 of the segment that does not continue it.
+    function void tap_item(longint now, tap_item_t item);
+      if (item.cut) begin
+        cut_load(now);
         return;
       end
-      if (k == 3 && first_segment) begin
-        load_seen_at = now + load_seen_delay;
-        note($sformatf("core sees the load of set %0d start in cycle %0d", segment_set, load_seen_at));
-        load_start(now);
-      end
-      if (!segment_write)
-        return;
-      check_item_time(now);
-      tap_i[segment_set][segment_channel][k] = word[31:16];
-      tap_q[segment_set][segment_channel][k] = word[15:0];
-      if (k == 15 && segment_channel == 63 && load_active) begin
-        load_active = 0;
-        loaded[segment_set] = 1;
-        set_changed_at[segment_set] = now;
-        note($sformatf("set %0d loaded", segment_set));
+      if (item.channel == 0 && item.quarter == 0) begin
+        cut_load(now);
+        if (in_use(item.set)) begin
+          if (running == 2)
+            fail($sformatf("bench: load of set %0d at cycle %0d near the end of the capture using it", item.set,
+                           now));
+          dropped++;
+          note($sformatf("load of set %0d dropped", item.set));
+          return;
+        end
+        load_active = 1;
+        load_set = item.set;
+        load_next = 1;
+        loaded[item.set] = 0;
+        write_taps(item);
+        note($sformatf("load of set %0d starts in cycle %0d", item.set, now));
         log_window(now);
+        return;
       end
+      if (load_active && item.set == load_set && 4 * item.channel + item.quarter == load_next) begin
+        write_taps(item);
+        load_next++;
+        if (load_next == 256) begin
+          load_active = 0;
+          loaded[item.set] = 1;
+          set_changed_at[item.set] = now;
+          note($sformatf("set %0d loaded", item.set));
+          log_window(now);
+        end
+        return;
+      end
+      cut_load(now);
+    endfunction
+
+    // Called at the end of every core cycle. A tap item seen in cycle s reaches the core only if the core is out
+    // of reset in cycles s - 1 and s, since a reset whose last cycle is s - 2 or earlier does not cut it.
+    function void core_cycle_end(longint now, bit in_reset);
+      while (tap_items.size() > 0 && tap_items[0].seen <= now) begin
+        tap_item_t item;
+        item = tap_items.pop_front();
+        if (item.seen < now)
+          fail($sformatf("bench: tap item for cycle %0d handled in cycle %0d", item.seen, now));
+        else if (in_reset || core_reset_before)
+          note($sformatf("tap item of set %0d channel %0d quarter %0d lost in core reset", item.set, item.channel,
+                         item.quarter));
+        else
+          tap_item(now, item);
+      end
+      core_reset_before = in_reset;
     endfunction
 
     function void table_done(longint now, int kind);
@@ -621,6 +654,8 @@ package honfleur_drb_model_pkg;
 
     // resets, called in the cycle in which each takes effect
     function void ingest_reset(longint now);
+      // tap items still on their way come from words that the reset drops
+      tap_items.delete();
       locked = 0;
       links = 0;
       skip = 0;
@@ -646,6 +681,7 @@ package honfleur_drb_model_pkg;
 
     function void core_reset(longint now);
       core_in_reset = 1;
+      core_reset_at = now;
       mask_pending = 0;
       cut_outputs(now);
       reset_core_state(now);
@@ -670,6 +706,18 @@ package honfleur_drb_model_pkg;
     function void out_reset_end(longint now);
       out_in_reset = 0;
       log_window(now);
+    endfunction
+
+    // A credit is taken at an out_clk edge that finds out_credit and out_credit_ready high. The count is zero
+    // while the output domain is in reset.
+    function void credit_edge(longint now, bit in_reset, bit taken);
+      if (in_reset)
+        credits = 0;
+      else if (taken) begin
+        credits++;
+        if (credits > 255)
+          fail($sformatf("cycle %0d: %0d credits outstanding", now, credits));
+      end
     endfunction
 
     // accept rule on one view of the state
@@ -734,15 +782,11 @@ package honfleur_drb_model_pkg;
         views.push_back(view);
       end
 
-      // A load of the trigger's set or a window restart that the core sees by the decision cycle refuses the
-      // trigger. One that it sees later leaves the state of the decision as it was before the event.
-      if (load_active && load_set == word[41:40]) begin
-        if (load_seen_at >= 0 && load_seen_at <= handshake - 1)
-          return 0;
-        foreach (views[j])
-          if (views[j].at >= load_begun_at)
-            views[j].loaded[load_set] = load_was_loaded;
-      end
+      // Tap items are applied in the cycle in which the core sees them, so the sets' state now is the one of
+      // the decision cycle. A window restart that the core sees by the decision cycle refuses the trigger, and
+      // one that it sees later leaves the state of the decision as it was before the restart.
+      foreach (views[j])
+        views[j].loaded = loaded;
       if (!restart_frame_pending && restart_seen_at <= handshake - 1 && restart_seen_at >= first - latency &&
           !nonempty)
         return 0;
@@ -794,20 +838,6 @@ package honfleur_drb_model_pkg;
         apply_pending(handshake);
       if (config_changed_at > handshake - latency || set_changed_at[word[41:40]] > handshake - latency)
         fail($sformatf("bench: configuration changed near the trigger at cycle %0d", handshake));
-
-      // a load of the set that the core sees start in the handshake cycle or later meets the set in use
-      if (load_active && load_set == word[41:40] && (load_seen_at < 0 || load_seen_at >= handshake)) begin
-        note($sformatf("load of set %0d dropped, its start seen after the decision", load_set));
-        tap_i[load_set] = saved_tap_i;
-        tap_q[load_set] = saved_tap_q;
-        loaded[load_set] = load_was_loaded;
-        foreach (window_log[i])
-          if (window_log[i].at >= load_begun_at)
-            window_log[i].loaded[load_set] = load_was_loaded;
-        load_active = 0;
-        segment_write = 0;
-        dropped++;
-      end
 
       cap = new(next_id++);
       cap.t = word[23:0];
@@ -951,6 +981,10 @@ package honfleur_drb_model_pkg;
     function void output_word(longint now, bit ctrl, bit [63:0] word);
       honfleur_drb_capture cap;
       out_words++;
+      if (credits == 0)
+        fail($sformatf("cycle %0d: word %016h sent with no credit outstanding", now, word));
+      else
+        credits--;
 
       if (ctrl && word[63:60] == 4'h1) begin
         int next;

@@ -23,30 +23,32 @@ module honfleur_drb_tb;
   logic [63:0] out_data;
   logic out_ctrl;
   logic out_credit = 0;
+  logic out_credit_ready;
   logic scan_en = 0;
   logic [15:0] scan_in = 0;
   logic [15:0] scan_out;
 
   honfleur_drb dut (
-    .core_clk    (core_clk),
-    .ing_clk     (ing_clk),
-    .out_clk     (out_clk),
-    .core_rst_n  (core_rst_n),
-    .ing_rst_n   (ing_rst_n),
-    .out_rst_n   (out_rst_n),
-    .ing_valid   (ing_valid),
-    .ing_data    (ing_data),
-    .trig_valid  (trig_valid),
-    .trig_data   (trig_data),
-    .trig_ready  (trig_ready),
-    .trig_accept (trig_accept),
-    .out_valid   (out_valid),
-    .out_data    (out_data),
-    .out_ctrl    (out_ctrl),
-    .out_credit  (out_credit),
-    .scan_en     (scan_en),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
+    .core_clk         (core_clk),
+    .ing_clk          (ing_clk),
+    .out_clk          (out_clk),
+    .core_rst_n       (core_rst_n),
+    .ing_rst_n        (ing_rst_n),
+    .out_rst_n        (out_rst_n),
+    .ing_valid        (ing_valid),
+    .ing_data         (ing_data),
+    .trig_valid       (trig_valid),
+    .trig_data        (trig_data),
+    .trig_ready       (trig_ready),
+    .trig_accept      (trig_accept),
+    .out_valid        (out_valid),
+    .out_data         (out_data),
+    .out_ctrl         (out_ctrl),
+    .out_credit       (out_credit),
+    .out_credit_ready (out_credit_ready),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
   );
 
   honfleur_drb_model model;
@@ -54,6 +56,12 @@ module honfleur_drb_tb;
   int errors;
   longint core_cycle;
   longint max_cycles;
+  string run_name;
+  longint test_start;
+  longint test_words;
+  int test_errors;
+  string failed_tests;
+  int error_limit;
   int unsigned random_state;
 
   real core_period;
@@ -127,13 +135,14 @@ module honfleur_drb_tb;
       model.core_reset(core_cycle);
     if (core_sync2 && core_reset_at_edge)
       model.core_reset_end(core_cycle);
+    model.core_cycle_end(core_cycle, !core_sync2);
     core_sync1 <= core_rst_n;
     core_sync2 <= core_sync1;
-    if (core_cycle > max_cycles) begin
+    if (core_cycle - test_start > max_cycles) begin
       report_error("watchdog: run too long");
       finish_run();
     end
-    if (errors + model.errors > 40) begin
+    if (errors + model.errors > error_limit) begin
       $display("stopping after %0d errors", errors + model.errors);
       finish_run();
     end
@@ -151,41 +160,86 @@ module honfleur_drb_tb;
     ing_sync2 <= ing_sync1;
   end
 
-  // output side and link formatter
-  int credits_taken;
+  // output side
   int words_taken;
+  logic [63:0] held_data;
+  logic held_ctrl;
+  longint out_words_total;
+  logic credit_ready_seen = 0;
+  bit ready_wrong;
+  bit taken_in_reset;
+  int credits_waited;
+
+  // link formatter, with its own reset synchronizer and a receive buffer of credit_window words
+  logic formatter_rst_n = 0;
+  logic formatter_sync1 = 0;
+  logic formatter_sync2 = 0;
+  logic formatter_reset_at_edge = 1;
   int formatter_granted;
   int formatter_received;
   int credit_window = 32;
   int credit_budget = -1;
-  bit credit_probe;
-  int probes_sent;
-  logic [63:0] held_data;
-  logic held_ctrl;
-  longint out_words_total;
+
+  int out_edges;
 
   always @(posedge out_clk) begin
-    out_reset_at_edge <= !out_sync2;
-    if (!out_sync2) begin
-      credits_taken <= 0;
-      words_taken <= 0;
+    bit taken;
+    out_edges <= out_edges + 1;
+
+    // credit handshake, out_credit_ready sampled at the falling edge before
+    taken = out_credit && credit_ready_seen;
+    if (out_edges >= 4 && taken && (!out_sync2 || !formatter_sync2)) begin
+      if (!taken_in_reset && !out_sync2)
+        report_error("credit taken while the output domain is in reset");
+      else if (!taken_in_reset)
+        report_error("credit taken while the link formatter is in reset");
+      taken_in_reset = 1;
     end
-    else if (out_credit)
-      credits_taken <= credits_taken + 1;
+    else
+      taken_in_reset = 0;
+    if (out_edges >= 4 && out_credit && !credit_ready_seen)
+      credits_waited++;
+    model.credit_edge(core_cycle, !out_sync2, taken);
+
+    // the formatter counts a credit as granted when it is taken
+    if (!formatter_sync2) begin
+      formatter_granted = 0;
+      formatter_received = 0;
+    end
+    else if (taken) begin
+      formatter_granted++;
+      if (credit_budget > 0)
+        credit_budget--;
+    end
+
+    out_reset_at_edge <= !out_sync2;
+    if (!out_sync2)
+      words_taken <= 0;
     if (!out_sync2 && !out_reset_at_edge)
       model.out_reset(core_cycle);
     if (out_sync2 && out_reset_at_edge)
       model.out_reset_end(core_cycle);
     out_sync1 <= out_rst_n;
     out_sync2 <= out_sync1;
+    formatter_reset_at_edge <= !formatter_sync2;
+    formatter_sync1 <= formatter_rst_n;
+    formatter_sync2 <= formatter_sync1;
   end
 
-  int out_edges;
-
-  always @(posedge out_clk)
-    out_edges <= out_edges + 1;
-
   always @(negedge out_clk) begin
+    credit_ready_seen = out_credit_ready;
+
+    // out_credit_ready follows the output synchronizer, reported once for each stretch that breaks the rule
+    if (out_edges >= 4 && out_credit_ready !== out_sync2) begin
+      if (!ready_wrong && out_sync2)
+        report_error($sformatf("out_credit_ready %b while the output domain is out of reset", out_credit_ready));
+      else if (!ready_wrong)
+        report_error($sformatf("out_credit_ready %b while the output domain is in reset", out_credit_ready));
+      ready_wrong = 1;
+    end
+    else
+      ready_wrong = 0;
+
     if (out_edges < 4) begin
     end
     else if (out_reset_at_edge) begin
@@ -196,12 +250,15 @@ module honfleur_drb_tb;
     else if (out_valid === 1) begin
       words_taken++;
       out_words_total++;
-      if (words_taken > credits_taken)
-        report_error($sformatf("word %0d sent with %0d credits given", words_taken, credits_taken));
       if (^{out_data, out_ctrl} === 1'bx)
         report_error("unknown bits in an output word");
       model.output_word(core_cycle, out_ctrl, out_data);
+      if (formatter_reset_at_edge)
+        report_error("word sent while the link formatter is in reset");
       formatter_received++;
+      if (formatter_sync2 && formatter_received > formatter_granted)
+        report_error($sformatf("formatter received word %0d for %0d credits granted", formatter_received,
+                               formatter_granted));
     end
     else if (out_valid !== 0)
       report_error("out_valid unknown");
@@ -211,25 +268,20 @@ module honfleur_drb_tb;
     held_data = out_data;
     held_ctrl = out_ctrl;
 
-    // the formatter's receive side is reset with out_rst_n
-    if (!out_rst_n) begin
-      formatter_granted = 0;
-      formatter_received = 0;
-    end
-    out_credit = 0;
-    if (out_sync2 && out_rst_n) begin
-      if (formatter_granted - formatter_received < credit_window && credit_budget != 0) begin
-        out_credit = 1;
-        formatter_granted++;
-        if (credit_budget > 0)
-          credit_budget--;
-      end
-    end
-    else if (credit_probe && out_sync1 && !out_sync2) begin
-      out_credit = 1;
-      probes_sent++;
-    end
+    // a credit is offered while the buffer has room, and held until it is taken
+    out_credit = formatter_sync2 && credit_budget != 0 && formatter_granted - formatter_received < credit_window;
   end
+
+  // every output port once a cycle of its clock, for comparing two designs
+  bit dump_ports;
+
+  always @(negedge core_clk)
+    if (dump_ports)
+      $display("PORTS core %0d %b %b %h", core_cycle, trig_ready, trig_accept, scan_out);
+
+  always @(negedge out_clk)
+    if (dump_ports)
+      $display("PORTS out %0d %b %b %h %b", out_edges, out_valid, out_ctrl, out_data, out_credit_ready);
 
   // trigger port
   logic [63:0] trigger_queue[$];
@@ -375,15 +427,19 @@ module honfleur_drb_tb;
     ing_idle(2);
   endtask
 
-  task automatic send_segment(input int set, input int channel, input int amplitude);
-    ing_word(header(1, {14'b0, 2'(set), 2'b0, 6'(channel)}));
-    for (int k = 0; k < 16; k++) begin
+  task automatic send_taps(input int count, input int amplitude = 32767);
+    for (int k = 0; k < count; k++) begin
       bit [15:0] re;
       bit [15:0] im;
       re = 16'(random_range(-amplitude, amplitude));
       im = 16'(random_range(-amplitude, amplitude));
       ing_word({re, im});
     end
+  endtask
+
+  task automatic send_segment(input int set, input int channel, input int amplitude, input int words = 16);
+    ing_word(header(1, {14'b0, 2'(set), 2'b0, 6'(channel)}));
+    send_taps(words, amplitude);
   endtask
 
   task automatic load_set(input int set, input int amplitude = 32767, input int last = 63);
@@ -487,6 +543,15 @@ module honfleur_drb_tb;
         report_error($sformatf("%s sweep: no trigger with the event seen in cycle %0d", what, cycle));
   endfunction
 
+  function string outcome(bit accept);
+    string text;
+    if (accept)
+      text = "accepted";
+    else
+      text = "refused";
+    return text;
+  endfunction
+
   // a trigger whose outcome the test states
   task automatic expect_trigger(input bit [63:0] word, input bit want, input string why);
     bit accept;
@@ -559,10 +624,36 @@ module honfleur_drb_tb;
       default: begin
         @(negedge out_clk);
         out_rst_n = 0;
+        formatter_rst_n = 0;
         repeat (cycles) @(negedge out_clk);
         out_rst_n = 1;
+        formatter_rst_n = 1;
       end
     endcase
+  endtask
+
+  // The formatter's reset falls with out_rst_n at a falling edge of out_clk. out_rst_n rises cycles + phase
+  // out_clk cycles later, and the formatter's reset offset cycles after that (before it if negative).
+  task automatic pulse_output_reset(input int cycles, input real offset, input real phase = 0.0);
+    real block_at;
+    real formatter_at;
+    @(negedge out_clk);
+    out_rst_n = 0;
+    formatter_rst_n = 0;
+    block_at = (real'(cycles) + phase) * out_period;
+    formatter_at = block_at + offset * out_period;
+    if (formatter_at < block_at) begin
+      #(formatter_at);
+      formatter_rst_n = 1;
+      #(block_at - formatter_at);
+      out_rst_n = 1;
+    end
+    else begin
+      #(block_at);
+      out_rst_n = 1;
+      #(formatter_at - block_at);
+      formatter_rst_n = 1;
+    end
   endtask
 
   task automatic start_up();
@@ -571,6 +662,7 @@ module honfleur_drb_tb;
     core_rst_n = 1;
     @(negedge out_clk);
     out_rst_n = 1;
+    formatter_rst_n = 1;
     @(negedge ing_clk);
     ing_rst_n = 1;
     ing_idle(24);
@@ -588,14 +680,20 @@ module honfleur_drb_tb;
     return model.newest;
   endfunction
 
-  task automatic finish_run();
-    model.final_check();
+  function void test_summary();
+    if (errors + model.errors > test_errors)
+      failed_tests = {failed_tests, " ", test_name};
     if (model.ambiguous_triggers > 0)
       $display("note: %0d trigger decisions were open to either outcome", model.ambiguous_triggers);
-    $display("summary: %s, %0d core cycles, %0d output words, %0d captures", test_name, core_cycle, out_words_total,
-             model.captures.size());
+    $display("summary: %s, %0d core cycles, %0d output words, %0d captures", test_name, core_cycle - test_start,
+             out_words_total - test_words, model.captures.size());
+  endfunction
+
+  task automatic finish_run();
+    model.final_check();
+    test_summary();
     if (errors + model.errors > 0) begin
-      $error("%s: %0d bench errors, %0d model mismatches", test_name, errors, model.errors);
+      $error("%s: %0d errors, failed:%s", run_name, errors + model.errors, failed_tests);
       $display("BENCH FAIL");
     end
     else
@@ -922,9 +1020,11 @@ module honfleur_drb_tb;
 
     // frames keep coming, the credit window keeps credits outstanding
     stream_frames(112);
-    credit_probe = 1;
+    credits_waited = 0;
+
+    // the formatter leaves reset two cycles ahead of the block, so its first credits wait for out_credit_ready
     fork
-      pulse_reset(2, 40);
+      pulse_output_reset(40, -2.0);
       begin
         repeat (25) @(negedge out_clk);
         expect_trigger(trigger_word(newest() - 24'd4, 16'd200, 0, 8'h32), 0, "trigger in output reset");
@@ -932,12 +1032,11 @@ module honfleur_drb_tb;
     join
     if (!cap.cut)
       report_error("capture not cut by output reset");
-    // the first credit after reset comes in the first cycle that may take it
     credit_budget = 40;
     credit_window = 40;
     core_wait(300);
-    if (probes_sent == 0)
-      report_error("bench: no credit offered in the last cycle of output reset");
+    if (credits_waited == 0)
+      report_error("bench: no credit offered while out_credit_ready was low");
     start_capture(trigger_word(newest() - 24'd4, 16'd200, 0, 8'h33), "capture after output reset", cap);
     wait_words(40, 20000);
     core_wait(400);
@@ -1054,6 +1153,7 @@ module honfleur_drb_tb;
         end
         load_set(2, 500 + 1000 * offset);
       join
+      core_wait(8);
       seen = decision_order("load of the trigger's set", model.load_seen_at, first, handshake, accept, expected);
       load_hits[seen] = accept;
       if (accept) begin
@@ -1071,6 +1171,465 @@ module honfleur_drb_tb;
       ing_idle(20);
     end
     check_sweep("load", load_hits, -3, 9);
+  endtask
+
+  // Output reset in mid-capture with the formatter's own reset released from five cycles before to five cycles
+  // after the block's, in whole cycles and again shifted by 0.35 of a cycle. After each reset the formatter
+  // grants one buffer of credits and holds, so the words that follow must use exactly those credits.
+  task automatic run_credit_race();
+    honfleur_drb_capture cap;
+    int steps;
+    int waited;
+
+    start_up();
+    load_set(0);
+    configure(64);
+    send_length(6);
+    next_sample = 24'h2A0000;
+    send_frames(60);
+    core_wait(60);
+    credit_window = 32;
+    steps = 0;
+    start_capture(trigger_word(newest() - 24'd30, 16'd100, 0, 8'h00), "capture before the first output reset", cap);
+
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = -5; offset <= 5; offset++) begin
+        real shift;
+        real phase;
+        longint resumed;
+        string when;
+        shift = variant ? 0.35 : 0.0;
+        phase = variant ? 0.3 : 0.0;
+        when = $sformatf("formatter released %0.2f cycles after the block", real'(offset) + shift);
+
+        // mid-traffic, two output steps sent
+        waited = 0;
+        while (cap.data_seen < 64 && !cap.trailer_seen && waited < 20000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (cap.data_seen < 64)
+          report_error($sformatf("capture %0d sent %0d data words before the output reset", cap.id, cap.data_seen));
+
+        credits_waited = 0;
+        fork
+          pulse_output_reset(12, real'(offset) + shift, phase);
+          begin
+            repeat (4) @(negedge out_clk);
+            credit_budget = credit_window;
+          end
+        join
+        if (!cap.cut)
+          report_error($sformatf("capture %0d not cut by the output reset", cap.id));
+        core_wait(200);
+        steps++;
+        start_capture(trigger_word(newest() - 24'd30, 16'd100, 0, 8'(steps)), "capture after the output reset",
+                      cap);
+
+        // the buffer's worth of words leaves, then the block waits for credits
+        waited = 0;
+        while ((formatter_received < credit_window || formatter_granted < credit_window) && waited < 6000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        core_wait(300);
+        $display("credit race: %s: %0d credits granted, %0d words received", when, formatter_granted,
+                 formatter_received);
+        if (formatter_granted != credit_window)
+          report_error($sformatf("%s: %0d of %0d credits taken", when, formatter_granted, credit_window));
+        if (formatter_received != formatter_granted)
+          report_error($sformatf("%s: %0d credits granted, %0d words received", when, formatter_granted,
+                                 formatter_received));
+        if (cap.trailer_seen || cap.cut)
+          report_error($sformatf("capture %0d ended while credits were held back", cap.id));
+        if (real'(offset) + shift <= -1.0 && credits_waited == 0)
+          report_error($sformatf("%s: no credit waited for out_credit_ready", when));
+
+        // full throughput once credits flow again
+        resumed = core_cycle;
+        credit_budget = -1;
+        waited = 0;
+        while (cap.first_word_at.size() < 4 && !cap.trailer_seen && waited < 20000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        for (int m = 2; m < cap.first_word_at.size(); m++)
+          if (cap.first_word_at[m - 1] > resumed && cap.first_word_at[m] - cap.first_word_at[m - 1] > 266)
+            report_error($sformatf("capture %0d output step %0d came %0d core cycles after step %0d", cap.id, m,
+                                   cap.first_word_at[m] - cap.first_word_at[m - 1], m - 1));
+        if (cap.first_word_at.size() < 4)
+          report_error($sformatf("capture %0d showed %0d output steps after the credits resumed", cap.id,
+                                 cap.first_word_at.size()));
+      end
+
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "last capture of the credit race");
+
+    // at the end every credit granted is used by a word or still in the block
+    credit_budget = 0;
+    start_capture(trigger_word(newest() - 24'd30, 16'd100, 0, 8'hFF), "capture that uses the last credits", cap);
+    core_wait(15 * 256 + 1500);
+    $display("credit race: at the end %0d credits granted, %0d words received", formatter_granted,
+             formatter_received);
+    if (formatter_received != formatter_granted)
+      report_error($sformatf("at the end %0d credits granted, %0d words received", formatter_granted,
+                             formatter_received));
+    credit_budget = -1;
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture that uses the last credits");
+  endtask
+
+  // a core reset in effect from core cycle from up to the cycle before to, the first cycle out of reset
+  task automatic core_reset_window(input longint from, input longint to);
+    @(negedge core_clk);
+    if (core_cycle > from - 2 || to - from < 4)
+      report_error($sformatf("bench: core reset from cycle %0d to %0d placed at cycle %0d", from, to, core_cycle));
+    while (core_cycle < from - 2)
+      @(negedge core_clk);
+    core_rst_n = 0;
+    while (core_cycle < to - 2)
+      @(negedge core_clk);
+    core_rst_n = 1;
+    while (core_cycle <= to)
+      @(negedge core_clk);
+    if (model.core_reset_at != from || model.core_reset_end_at != to)
+      report_error($sformatf("bench: core reset in cycles %0d to %0d, wanted %0d to %0d", model.core_reset_at,
+                             model.core_reset_end_at - 1, from, to - 1));
+  endtask
+
+  // A segment sent word after word, with a core reset in effect from cycle seen + fall up to the cycle before
+  // seen + rise, where seen is the cycle in which the core sees the segment's tap h_3.
+  task automatic segment_under_core_reset(input int set, input int channel, input int fall, input int rise);
+    longint header_at;
+    header_at = model.segment_header_at;
+    fork
+      begin
+        send_segment(set, channel, 32767);
+        ing_idle(1);
+      end
+      begin
+        longint seen;
+        while (model.segment_header_at == header_at)
+          @(negedge core_clk);
+        seen = model.segment_header_at + 16 + longint'(model.load_seen_delay);
+        core_reset_window(seen + fall, seen + rise);
+        if (channel == 0 && model.load_seen_at != seen)
+          report_error($sformatf("bench: h_3 seen in cycle %0d, wanted %0d", model.load_seen_at, seen));
+      end
+    join
+  endtask
+
+  // after a core reset: a capture length and a window of frames
+  task automatic reopen_window(input int steps, input int frames = 20);
+    send_length(steps);
+    send_frames(frames, 33, 1);
+    core_wait(60);
+  endtask
+
+  // core reset during tap loads
+  task automatic run_reset_load();
+    honfleur_drb_capture cap;
+    int fall[7];
+    int rise[7];
+
+    start_up();
+    load_set(0);
+    load_set(3);
+    configure(64);
+    send_length(2);
+    next_sample = 24'h0C0000;
+    send_frames(40);
+    core_wait(60);
+    start_capture(trigger_word(newest() - 24'd5, 16'd100, 3, 8'h01), "capture before the loads", cap);
+    wait_capture(cap, 20000);
+
+    // a core reset after word 100 of a load of set 1, the packet going on, and a trigger in the first cycle after
+    for (int c = 0; c < 5; c++)
+      send_segment(1, c, 32767);
+    send_segment(1, 5, 32767, 15);
+    fork
+      pulse_reset(1, 40);
+      begin
+        send_taps(1);
+        for (int c = 6; c < 64; c++)
+          send_segment(1, c, 32767);
+        ing_idle(1);
+      end
+      begin
+        wait (core_sync2 == 0);
+        wait (core_sync2 == 1);
+        expect_trigger(trigger_word(newest() - 24'd5, 16'd0, 3, 8'h02), 0,
+                       "trigger in the first cycle after a core reset");
+        if (trigger_firsts[trigger_firsts.size() - 1] != model.core_reset_end_at)
+          report_error($sformatf("bench: trigger first presented in cycle %0d, core reset ended in cycle %0d",
+                                 trigger_firsts[trigger_firsts.size() - 1], model.core_reset_end_at));
+      end
+    join
+    reopen_window(1);
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'h03), 0, "set 1 after a core reset in its load");
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 3, 8'h04), 0, "set 3 after a core reset");
+
+    // A short core reset after word 100 of a load of set 1, between two tap groups of channel 5, so that no tap
+    // word is lost and only the reset can end the load.
+    for (int c = 0; c < 5; c++)
+      send_segment(1, c, 32767);
+    segment_under_core_reset(1, 5, 36, 44);
+    for (int c = 6; c < 64; c++)
+      send_segment(1, c, 32767);
+    ing_idle(1);
+    reopen_window(1);
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'h09), 0,
+                   "set 1 after a core reset between two tap groups of its load");
+
+    // a load of set 0 dropped under its capture, then a core reset after its word 100
+    load_set(0);
+    send_frames(20, 33, 1);
+    send_length(8);
+    ing_idle(20);
+    start_capture(trigger_word(newest() - 24'd12, 16'd0, 0, 8'h05), "capture under a dropped load", cap);
+    core_wait(500);
+    for (int c = 0; c < 5; c++)
+      send_segment(0, c, 1000);
+    if (model.dropped != 1)
+      report_error("bench: the load of set 0 was not dropped");
+    send_segment(0, 5, 1000, 15);
+    fork
+      pulse_reset(1, 40);
+      begin
+        send_taps(1, 1000);
+        for (int c = 6; c < 64; c++)
+          send_segment(0, c, 1000);
+        ing_idle(1);
+      end
+    join
+    if (!cap.cut)
+      report_error("capture not cut by the core reset");
+    reopen_window(1);
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 0, 8'h06), 0,
+                   "set 0 after a core reset in a load dropped under its capture");
+
+    // a dropped load whose capture ends halfway through it, then a trigger on the old taps
+    load_set(0);
+    send_length(2);
+    ing_idle(20);
+    start_capture(trigger_word(newest() - 24'd3, 16'd0, 0, 8'h07), "capture under a dropped load", cap);
+    core_wait(2000);
+    load_set(0, 1000);
+    ing_idle(20);
+    capture_status(cap, 0, "capture that ends during a dropped load");
+    if (cap.trailer_dropped != 1)
+      report_error($sformatf("trailer counts %0d dropped loads, wanted 1", cap.trailer_dropped));
+    start_capture(trigger_word(newest() - 24'd3, 16'd0, 0, 8'h08), "set 0 on its taps after the dropped load",
+                  cap);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture on the taps kept through a dropped load");
+
+    // Core reset edges around cycle s, in which the core sees tap h_3 of a first segment or of a later one. A
+    // reset whose last cycle is s - 2 or earlier does not cut a first segment, and one that lasts into s - 1 does.
+    fall = '{-8, -7, -6, -5, -1, 0, 1};
+    rise = '{-2, -1, 0, 1, 5, 6, 7};
+    for (int later = 0; later < 2; later++)
+      for (int i = 0; i < 7; i++) begin
+        int channel;
+        bit want;
+        string placement;
+        channel = later ? 7 : 0;
+        placement = $sformatf("core reset in cycles s%0d to s%0d", fall[i], rise[i] - 1);
+        if (rise[i] - 1 >= 0)
+          placement = $sformatf("core reset in cycles s%0d to s+%0d", fall[i], rise[i] - 1);
+        if (fall[i] >= 0)
+          placement = $sformatf("core reset in cycles s+%0d to s+%0d", fall[i], rise[i] - 1);
+        for (int c = 0; c < channel; c++)
+          send_segment(1, c, 32767);
+        segment_under_core_reset(1, channel, fall[i], rise[i]);
+        for (int c = channel + 1; c < 64; c++)
+          send_segment(1, c, 32767);
+        ing_idle(1);
+        reopen_window(1);
+        want = channel == 0 && rise[i] <= -1;
+        expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'(8'h10 + 8 * later + i)), want,
+                       $sformatf("set 1 after a %s, s seeing h_3 of channel %0d", placement, channel));
+        $display("%s, s seeing h_3 of channel %0d: trigger on set 1 %s, wanted %s", placement, channel,
+                 outcome(trigger_results[trigger_results.size() - 1]), outcome(want));
+        cap = model.last_capture();
+        if (want && cap != null && cap.tag == 8'(8'h10 + 8 * later + i)) begin
+          wait_capture(cap, 20000);
+          capture_status(cap, 0, $sformatf("capture on a load after a %s", placement));
+        end
+      end
+  endtask
+
+  // a load of set 1 in progress, then a first segment of set 2 cut short before its tap h_3
+  task automatic run_load_cut();
+    honfleur_drb_capture cap;
+
+    start_up();
+    load_set(2);
+    load_set(0);
+    configure(64);
+    send_length(1);
+    next_sample = 24'h0E0000;
+    send_frames(40);
+    core_wait(60);
+
+    // by the ingest reset, the rest of set 1's load following: set 1 unloaded, set 2 keeps its taps and stays
+    // loaded
+    for (int words = 1; words <= 3; words += 2) begin
+      load_set(1, 32767, 20);
+      send_segment(2, 0, 32767, words);
+      ing_idle(2);
+      pulse_reset(0, 4);
+      ing_idle(4);
+      lock_parser();
+      for (int c = 21; c < 64; c++)
+        send_segment(1, c, 32767);
+      reopen_window(1);
+      expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'(8'h20 + words)), 0,
+                     $sformatf("set 1 after an ingest reset %0d words into a first segment of set 2", words));
+      start_capture(trigger_word(newest() - 24'd2, 16'd0, 2, 8'(8'h30 + words)),
+                    $sformatf("set 2 after its first segment was cut %0d words in", words), cap);
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, "capture on the taps that set 2 kept");
+    end
+
+    // by a core reset over the rest of set 2's first segment, the rest of set 1's load and more segments of set 2
+    // following: both sets unloaded
+    load_set(1, 32767, 20);
+    segment_under_core_reset(2, 0, -10, 50);
+    for (int c = 21; c < 64; c++)
+      send_segment(1, c, 32767);
+    for (int c = 1; c < 5; c++)
+      send_segment(2, c, 32767);
+    ing_idle(1);
+    reopen_window(1);
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'h41), 0, "set 1 after a core reset cut its load");
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 2, 8'h42), 0,
+                   "set 2 after a core reset over the h_3 of its first segment");
+
+    // a core reset that ends before the core sees set 2's h_3: set 2's load goes ahead on all its taps
+    load_set(1, 32767, 20);
+    segment_under_core_reset(2, 0, -10, -2);
+    for (int c = 1; c < 64; c++)
+      send_segment(2, c, 32767);
+    ing_idle(1);
+    reopen_window(1);
+    expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'h43), 0, "set 1 after a core reset cut its load");
+    start_capture(trigger_word(newest() - 24'd2, 16'd0, 2, 8'h44), "set 2 after a core reset that ended before h_3",
+                  cap);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture on the new taps of set 2");
+
+    // with no reset, a first segment of set 2 ends the load of set 1 at its tap h_3, also when it is dropped
+    // because set 2 is in use
+    for (int in_use = 1; in_use >= 0; in_use--) begin
+      load_set(1, 32767, 20);
+      if (in_use)
+        start_capture(trigger_word(newest() - 24'd2, 16'd0, 2, 8'h45), "set 2 while set 1 is being loaded", cap);
+      send_segment(2, 0, 1000);
+      for (int c = 21; c < 64; c++)
+        send_segment(1, c, 32767);
+      ing_idle(1);
+      if (in_use) begin
+        wait_capture(cap, 20000);
+        capture_status(cap, 0, "capture on set 2 under its dropped first segment");
+        if (cap.trailer_dropped != 1)
+          report_error($sformatf("trailer counts %0d dropped loads, wanted 1", cap.trailer_dropped));
+      end
+      expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 1, 8'(8'h46 + in_use)), 0,
+                     $sformatf("set 1 after a first segment of set 2 came into its load, set 2 in use %0d", in_use));
+      expect_trigger(trigger_word(newest() - 24'd2, 16'd0, 2, 8'(8'h48 + in_use)), in_use,
+                     $sformatf("set 2 after its first segment came into a load of set 1, set 2 in use %0d", in_use));
+      if (in_use) begin
+        cap = model.last_capture();
+        wait_capture(cap, 20000);
+        capture_status(cap, 0, "capture on the taps that set 2 kept through a dropped load");
+      end
+    end
+  endtask
+
+  // A core reset that takes effect while an accepted capture computes its start offsets, at several cycles
+  // from the handshake, with the four sets in use, being loaded, loaded and unloaded. A trigger on each set waits
+  // through the reset and is decided from its first cycle after, and the sets are then taken through loaded,
+  // unloaded and in use.
+  task automatic run_reset_rewind();
+    honfleur_drb_capture cap;
+    int offsets[7];
+    longint first;
+    longint handshake;
+    int decision;
+    bit accept;
+    int expected;
+
+    offsets = '{1, 2, 3, 33, 65, 66, 67};
+    start_up();
+    load_set(0);
+    configure(200);
+    send_length(1);
+    next_sample = 24'h500000;
+    send_frames(60);
+    core_wait(60);
+    timed_trigger(trigger_word(newest() - 24'd2, 16'd40, 0, 8'h50), accept, expected, first, handshake);
+    if (!accept)
+      report_error("first capture refused");
+    decision = int'(handshake - first);
+    wait_capture(model.last_capture(), 20000);
+
+    foreach (offsets[i]) begin
+      longint presented;
+      longint wanted;
+      int index;
+      bit loading;
+
+      // at the reset set 0 is in use, set 1 is being loaded, set 2 is loaded and set 3 is unloaded
+      load_set(2);
+      loading = 1;
+      fork
+        begin
+          load_set(1, 32767, 20);
+          loading = 0;
+        end
+      join_none
+      while (!(model.load_active && model.load_set == 1))
+        @(posedge core_clk);
+
+      @(negedge core_clk);
+      presented = core_cycle + 1;
+      wanted = presented + longint'(decision);
+      index = trigger_results.size();
+      @(posedge core_clk);
+      trigger_queue.push_back(trigger_word(newest() - 24'd2, 16'd40, 0, 8'(8'h60 + i)));
+      fork
+        core_reset_window(wanted + longint'(offsets[i]), wanted + longint'(offsets[i]) + 8);
+        begin
+          core_wait(offsets[i] + 6);
+          for (int k = 0; k < 4; k++)
+            trigger_queue.push_back(trigger_word(newest() - 24'd2, 16'd40, k, 8'(8'h70 + k)));
+        end
+      join
+      while (trigger_results.size() < index + 5 || loading)
+        @(posedge core_clk);
+      if (trigger_handshakes[index] != wanted || !trigger_results[index])
+        report_error($sformatf("bench: trigger before the reset handshake in cycle %0d accept %0d, wanted %0d and 1",
+                               trigger_handshakes[index], trigger_results[index], wanted));
+      if (!model.captures[model.captures.size() - 1].cut)
+        report_error("capture not cut by the core reset");
+      for (int k = 1; k < 5; k++)
+        if (trigger_results[index + k] || trigger_expected[index + k] != 0)
+          report_error($sformatf("trigger %0d after the reset: accept %0d, model %0d, wanted 0", k,
+                                 trigger_results[index + k], trigger_expected[index + k]));
+      if (trigger_firsts[index + 1] != model.core_reset_end_at)
+        report_error($sformatf("bench: first trigger after the reset presented in cycle %0d, reset ended in %0d",
+                               trigger_firsts[index + 1], model.core_reset_end_at));
+
+      load_set(0);
+      configure(200);
+      reopen_window(1, 30);
+      expect_trigger(trigger_word(newest() - 24'd2, 16'd40, 3, 8'h80), 0, "set 3, unloaded");
+      start_capture(trigger_word(newest() - 24'd2, 16'd40, 0, 8'(8'h90 + i)), "set 0, loaded", cap);
+      expect_trigger(trigger_word(newest() - 24'd2, 16'd40, 0, 8'hA0), 0, "set 0, in use");
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, $sformatf("capture after a core reset %0d cycles from a handshake", offsets[i]));
+    end
   endtask
 
   // window restarts mid-capture
@@ -1594,7 +2153,7 @@ module honfleur_drb_tb;
     send_frames(80);
     actions = 0;
 
-    while (core_cycle < 150000) begin
+    while (core_cycle - test_start < 150000) begin
       int choice;
       choice = random_range(0, 99);
       actions++;
@@ -1647,36 +2206,42 @@ module honfleur_drb_tb;
     $display("random: %0d actions, %0d captures", actions, model.captures.size());
   endtask
 
-  initial begin
+  // all three domains back in reset and a new model, as at time zero, before the next test of a run
+  task automatic restart_bench();
+    while (streaming || trigger_busy || trigger_queue.size() > 0)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    @(negedge ing_clk);
+    ing_rst_n = 0;
+    ing_valid = 0;
+    @(negedge out_clk);
+    out_rst_n = 0;
+    formatter_rst_n = 0;
+    core_wait(40);
+    model.final_check();
+    test_summary();
+    errors += model.errors;
     model = new();
-    errors = 0;
-    core_cycle = 0;
-    out_words_total = 0;
-    credit_probe = 0;
-    probes_sent = 0;
-    trigger_busy = 0;
-    streaming = 0;
-    held_data = 0;
-    held_ctrl = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    random_state = 32'h9E3779B9;
-    if ($value$plusargs("seed=%d", random_state))
-      random_state = random_state * 32'h2545F491 + 1;
-    else
-      for (int i = 0; i < test_name.len(); i++)
-        random_state = random_state * 31 + int'(test_name[i]);
-    if (random_state == 0)
-      random_state = 1;
-    max_cycles = 400000;
-    void'($value$plusargs("max_cycles=%d", max_cycles));
     model.verbose = $test$plusargs("verbose");
+    credit_window = 32;
+    credit_budget = -1;
+    trigger_results.delete();
+    trigger_expected.delete();
+    trigger_firsts.delete();
+    trigger_handshakes.delete();
+  endtask
 
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "reset_ing": run_reset_ing();
       "reset_core": run_reset_core();
       "reset_out": run_reset_out();
+      "credit_race": run_credit_race();
+      "reset_load": run_reset_load();
+      "load_cut": run_load_cut();
+      "reset_rewind": run_reset_rewind();
       "reload": run_reload();
       "restart": run_restart();
       "catchup": run_catchup();
@@ -1685,9 +2250,55 @@ module honfleur_drb_tb;
       "triggers": run_triggers();
       "resync": run_resync();
       "random": run_random();
-      default: report_error($sformatf("unknown test %s", test_name));
+      default: report_error($sformatf("unknown test %s", name));
     endcase
     core_wait(100);
+  endtask
+
+  // +test= names one test or several, separated by commas, run one after another
+  initial begin
+    string names[$];
+    int from;
+    model = new();
+    errors = 0;
+    core_cycle = 0;
+    out_words_total = 0;
+    trigger_busy = 0;
+    streaming = 0;
+    held_data = 0;
+    held_ctrl = 0;
+    if (!$value$plusargs("test=%s", run_name))
+      run_name = "workload";
+    from = 0;
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        names.push_back(run_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    random_state = 32'h9E3779B9;
+    if ($value$plusargs("seed=%d", random_state))
+      random_state = random_state * 32'h2545F491 + 1;
+    else
+      for (int i = 0; i < run_name.len(); i++)
+        random_state = random_state * 31 + int'(run_name[i]);
+    if (random_state == 0)
+      random_state = 1;
+    max_cycles = 400000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    error_limit = 40;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    dump_ports = $test$plusargs("dump_ports");
+    model.verbose = $test$plusargs("verbose");
+
+    foreach (names[i]) begin
+      if (i > 0)
+        restart_bench();
+      test_name = names[i];
+      test_start = core_cycle;
+      test_words = out_words_total;
+      test_errors = errors + model.errors;
+      run_test(test_name);
+    end
     finish_run();
   end
 
