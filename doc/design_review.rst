@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started, by working concrete cases through it.
-A second set of cases was taken later. Each row gives the failing case, its severity, the fix in the plan or the
+A second set of cases was taken later, and the credit handshake that its case S4 added was reviewed again against
+the requirements. Each row gives the failing case, its severity, the fix in the plan or the
 specification, and the bench run (``+test=NAME``), model or flow run that covers it. A row whose test or run does
 not exist yet says so.
 
@@ -143,6 +144,26 @@ Second review
      - ``reload`` (load start seen in cycles -4 to 11), ``restart`` (forward gap and backward step seen in
        cycles -5 to 10) and ``reset_ing`` (ingest reset seen in cycles -5 to 10), each refused up to cycle 5 and
        accepted from cycle 6, passing; the read pipeline model
+   * - S4
+     - The formatter and the block synchronize an asynchronous ``out_rst_n`` release one or more cycles apart. If
+       the formatter leaves reset first, its first ``out_credit`` pulses reach a credit counter still held at
+       zero, and those credits are lost until the next reset, slowing or stopping the output.
+     - serious
+     - A registered output ``out_credit_ready`` (the output reset synchronizer's second stage) is high exactly
+       while the counter counts, and a credit is taken only at an edge that finds it high. This changed the
+       interface after the RTL freeze.
+     - ``credit_race`` (formatter release swept from before to after the block's, both orders, in mid-traffic):
+       fails on the design before the change (32 credits granted, 27 words received), passes on it
+   * - S5
+     - After word 100 of a load of set 1, ``core_rst_n`` alone is pulsed. The ingest goes on with the same packet,
+       so words after the reset would be written and the last one would mark the set loaded with mixed taps. The
+       same would hold for a load that was being dropped because its set was in use.
+     - serious
+     - Already handled: a core reset cuts the load in progress, and a segment that continues no load in progress
+       is ignored, so the set stays unloaded. The specification now states it, with the cycle by which a core
+       reset must end for a first segment's load to start.
+     - ``reset_load`` (resets within a load and a dropped load, each reset edge before, at and after a segment's
+       fourth tap word, then triggers)
 
 Findings from the first full pass
 ---------------------------------
@@ -177,3 +198,55 @@ Findings from the first full pass
        later leaf to an earlier one), ends every chain on a flop that reset sets, and then repairs hold in both
        modes on the ends that miss alone.
      - hold-cell share script: 1.37% in run r05
+
+Review of the credit handshake
+------------------------------
+
+The change for S4 and the settled tap-load rules were reviewed again against the requirements. These rows are
+its findings, all on the specification's wording. The RTL's handshake was found to take a credit at exactly the
+edges at which the port shows ``out_credit_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A formatter whose ``out_credit`` register holds 1 through its reset, and which releases 3 cycles after the
+       block, has 3 credits taken that its own count never saw. Its 255 grants after release wrap the block's
+       8-bit count.
+     - serious
+     - The formatter keeps ``out_credit`` low while its receive side is in reset.
+     - ``credit_race`` (the formatter model holds ``out_credit`` low in reset; the run checks credits taken against
+       credits granted)
+   * - C2
+     - A formatter that registers ``out_credit_ready`` learns of each take one or two edges late. Offering while
+       its count is below 255, it has two more credits taken and the block's count wraps.
+     - moderate
+     - The bound of 255 covers credits taken and not used together with an offer not yet seen taken.
+     - specification only; the bench's formatter keeps within the bound
+   * - C3
+     - If the formatter's reset synchronizer is four or more cycles slower than the block's, its reset can take
+       effect after the block's has ended, and a credit offered between is counted by the block alone.
+     - minor
+     - The formatter's reset must take effect before the block's ends, which a synchronizer of up to three
+       stages does with the four-cycle minimum pulse.
+     - specification only (integration notes)
+   * - C4
+     - ``out_valid`` can rise at the edge at which ``out_credit_ready`` falls, since the send was decided before
+       the reset took effect, so a check that ``out_valid`` implies ``out_credit_ready`` fails.
+     - minor
+     - The specification gives that word as the last one sent and the count as zero from the next edge.
+     - ``credit_race`` and ``reset_out``
+   * - C5
+     - The text left open whether a core reset that ends just before the core sees a first segment's tap h_3
+       cuts the segment, whether a load is dropped by its header or its tap h_3, and the dropped-loads count
+       after reset.
+     - minor
+     - Settled: the reset's last cycle must be j + 4 or earlier; a load's start is its tap h_3; the count is
+       0 after ``core_rst_n``.
+     - ``reset_load`` and ``load_cut``

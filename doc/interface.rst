@@ -180,10 +180,10 @@ set is unloaded after ``core_rst_n``.
 - A load is cut short by a bad header, by ``ing_rst_n`` and by ``core_rst_n``. A load that is cut short leaves its
   set unloaded, and the rest of its segments is ignored, even where the packet goes on after a core reset has
   ended. The core takes taps four at a time, so a first segment cut short before its fourth tap word has not
-  started the load, and the set keeps its taps and its state. The ingest keeps the words of a group, so a core
-  reset whose effect has ended by the edge that ends cycle j + 4, where the ingest takes a first segment's tap h_3
-  at the edge that ends cycle j, does not cut that segment, and its load starts at h_3 with all four words. A
-  later end cuts it short.
+  started the load, and the set keeps its taps and its state. The ingest keeps the words of a group. Where the ingest takes a first
+  segment's tap h_3 at the edge that ends cycle j, a core reset whose last cycle in reset (after the core's
+  synchronizer) is cycle j + 4 or earlier does not cut that segment, and its load starts at h_3 with all four
+  words. A reset whose last cycle is later cuts it short.
 - The core sees tap words four at a time, so a load in progress ends at tap h_3 of the segment that starts
   another load or does not continue it, not at that segment's header. A first segment that is cut short before
   its tap h_3 was cut by ``ing_rst_n`` or ``core_rst_n``, which cut the earlier load short too. Either way the
