@@ -27,7 +27,7 @@ define stage
 	env $(FLOW_ENV) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish gds image route-image ci-flow early check-floorplan clean-flow FORCE
+.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
 
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
@@ -93,6 +93,11 @@ $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/merge_gds.py
 
 $(RUN)/6_final.png: $(RUN)/6_final.odb flow/route_image.tcl
 	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -threads $(THREADS) -exit flow/route_image.tcl > $(RUN)/route_image.log 2>&1
+
+# the README's picture of a routed layout, scaled down and with few colours to stay small
+README_IMAGE ?= runs/final_$(FIGURES_RUN).png
+readme-image: $(RUN)/6_final.png
+	convert $< -resize 1000x -colors 48 -strip $(README_IMAGE)
 
 $(RUN)/5_place.png: $(RUN)/5_place.odb flow/image.tcl
 	env $(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -threads $(THREADS) -exit flow/image.tcl > $(RUN)/image.log 2>&1
