@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places 24 ``honfleur_drb`` slices between the search block and the link
 formatters. The block is flat, holds 12 SRAM macros, and is closed for setup and hold in functional and scan shift
-modes at SS, TT and FF. Figures below are from run r10, the release run, unless a row names another run.
+modes at SS, TT and FF. Figures below are from run r10, a clean build of the layout that release 1.0 hands over.
 
 Outline
 -------
