@@ -18,4 +18,5 @@ r07   Sign-off from make signoff  GDS, sign-off       +97.2    0        +2.6    
 r08   Credit handshake            GDS, slack only     passed   0        +1.0      0         n/r    n/r
 r09   Credit handshake            GDS, slack, layout  +68.5    0        +6.8      0         0      13,449
 r10   Sign-off, clean checkout    GDS, sign-off       +68.5    0        +6.8      0         0      13,449
+r11   Release 1.0                 GDS, sign-off       +68.5    0        +6.8      0         0      13,449
 ====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
