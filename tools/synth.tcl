@@ -32,8 +32,9 @@ set_layout_estimate -figures {pin_trees 16}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# instantiated clock gates stay, also those that a constant enable holds open
-set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+# instantiated clock gates and lockup latches stay, also clock gates that a constant enable holds open
+set gates [concat [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] \
+    [get_cells -hierarchical -quiet -filter "ref_name =~ DLL*" *]]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
