@@ -4,6 +4,7 @@
     "rtl/secded_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
+    "rtl/lockup_latch.sv",
     "rtl/ring_bank_ram.sv",
     "rtl/tap_ram.sv",
     "rtl/ingest.sv",

@@ -161,6 +161,9 @@ clock pins are on the register tree, balanced a little early so that macro input
 fast corner. ``ing_clk`` enters from the west edge, and its tree is padded at the root to meet ``core_clk``'s
 arrival at the crossing registers within 20 ps. ``out_clk`` enters from the east edge. Each tree is held to 350 ps
 of insertion delay and 80 ps of skew, and ``core_clk`` and ``ing_clk`` to 80 ps at the crossing registers.
+The tree's leaf clusters hold up to 64 registers within 80 um, so that each of the history array's 240 column
+gates can drive its column through one leaf. The array's 240 lockup latches stay off the tree while it is built
+and then join the leaf of the register that launches into them (Budgets).
 
 Budgets
 -------
@@ -183,15 +186,42 @@ scan                        16 chains within 10% of each other, a lockup latch a
 threshold voltage           LVT throughout, SLVT where a path needs it (at most 25% of instances)
 ==========================  ===================================================================================
 
-The history array holds 64 x 15 x 16 = 15,360 registers whose stages feed each other directly. If more than about
-half of those paths needed a hold cell at the fast corner, the hold-cell budget would be spent, so the stages are
-placed in order under clock gates at one level of the tree, and the hold-cell share is measured at the first tree.
+The history array holds 64 x 15 x 16 = 15,360 registers in 240 columns, column c being bit c of every stage, and
+every column moves one stage towards the head at each channel visit. Its registers are ``DFFHQNx1``, whose only
+output is inverted: odd stages hold their channel's samples and even stages the complement, so that each
+register's output drives the next register's data input directly, with no inverter between them. Each column
+has a clock gate of its own, all on one enable. The tree builder's leaf clusters hold up to 64 registers within
+80 um, and where the tree still spreads a column over several leaves, the column goes back on the leaf that
+holds most of it, with a buffer sized for 64 registers; the 15,120 hops within the columns then have both
+registers on one leaf and see no skew but the wire's. Such a hop holds at the fast corner by the register's
+clock-to-output less its hold time and the 10 ps of hold uncertainty, a few ps (run r13), less than the margin
+that the repairs of hold keep in hand elsewhere, so the repairs leave the history's data inputs out. A hop that
+still misses hold after the tree is mended at its cause, the skew between its registers' clocks, by giving one of
+its registers the other's clock net, and is not padded; what no move mends stays a miss for the sign-off to
+show.
 
-Scan flops replace the flops after the floorplan, and the chains are first stitched by place after a first
-global placement, with a lockup latch at each change of clock domain. Once the clock tree exists, each chain is
-put in order along the tree: flops on one leaf stay together, hops run from a later leaf to an earlier one where
-the order allows, and every chain ends on a flop that reset sets, so that no scan output is unknown after reset.
-Hold is repaired only after that, in both modes, on the ends that miss.
+The 240 hops into the column tails, from the head of column c - 16 or, for the first sample, from the sample
+register, join the clocks of two gates, whose separate branches would cost those few ps. Each tail input
+therefore passes a lockup latch, open while its clock is low, on the clock net of the register that launches
+into it: the latch closes at the same edge as that register and passes the new value half a period later, so the
+hop into the tail holds by half a period. The latches are left off the tree while it is built, so that they do
+not split a column's cluster, and join their launching register's leaf after it.
+
+The history array is a shift register in both modes, so it carries the scan chains itself: its registers keep
+their plain flops, with no scan multiplexer and no scan input, and each of the 16 chains runs through one of its
+16 shift paths. The path of bit p starts at the data input of stage 63 of column p, which the sample register
+``sample_mac_inverted[p]`` drives, runs through the 64 stages of column p to its head register, from there into
+stage 63 of column p + 16, and so on to the head register of column p + 224: 15 columns, 960 registers. A chain
+enters its path through that sample register's scan input and leaves it from the last head register's output to
+the next scan flop. Each register of a path passes its data inverted, as a scan flop does, and its 15 lockup
+latches do not, so a chain of an odd number of registers returns its input inverted. In a capture cycle
+(``scan_en`` low) the array's registers take their predecessors if the filter's shift enable, the scan flop
+``visit_stage[6]``, was loaded with 1, and hold otherwise. The other flops become scan flops after the
+floorplan, and the chains are first stitched by place after a first global placement, one path to each chain,
+with a lockup latch at each change of clock domain. Once the clock tree exists, each chain is put in order along the tree: flops on
+one leaf stay together, a path stays whole behind its sample register, hops run from a later leaf to an earlier
+one where the order allows, and every chain ends on a flop that reset sets, so that no scan output is unknown
+after reset. Hold is repaired only after that, in both modes, on the ends that miss.
 
 Verification
 ------------

@@ -24,11 +24,14 @@ tap_store          core         tap set states, load tracking, tap reads for the
 tap_ram            core         wrapper of ``fakeram_256x128``
 fir                core         history array, tap registers, complex MACs, accumulator, scale tables,
                                 requantizer
+fir_history        core         history array: 64 stages of 240 columns, a clock gate and a tail lockup latch
+                                for each column
 out_packer         core         header, data and trailer words, capture status counters
 out_fifo           core, out    16 x 65-bit asynchronous FIFO with Gray pointers and reset handshake
 out_link           out          credit counter and output registers
 sync_2ff           any          two-stage synchronizer
 clock_gate         any          wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
+lockup_latch       any          wrapper of ``DLLx1_ASAP7_75t_L``, open while its clock is low
 =================  ===========  ================================================================================
 
 Resets
@@ -131,5 +134,21 @@ Clock gating
 
 Every register of a functional clock sits behind a ``clock_gate`` (``clk``, ``enable``, ``test_enable``,
 ``gclk``). Units gate at two levels: a unit gate that stops the unit when it is idle, and fine gates for wide
-registers that load rarely (history array stages, tap registers, configuration tables, the ingest holding
+registers that load rarely (history array columns, tap registers, configuration tables, the ingest holding
 registers). ``test_enable`` is ``scan_en`` everywhere, so every gate is open in shift.
+
+History array
+-------------
+
+``fir_history`` (``STAGES`` = 64, ``BITS`` = 16, ``SAMPLES`` = 15) holds the 15 past samples of each of the 64
+channels: stage 0 is the head, which the filter reads, and stage 63 the tail, which it writes. With ``shift``
+high every stage takes the one behind it at the clock edge, and stage 0's channel leaves the head. Bit c of
+every stage forms column c, with a ``clock_gate`` of its own (240 gates, all on ``shift``). Odd stages hold their
+channel's samples and even stages the complement, so each register loads the complement of the one before it,
+and ``head`` is the complement of stage 0's registers. The tail of column c takes the head of column c - 16, and
+the tails of columns 0 to 15 take ``sample``, which ``fir`` holds as its complement (``sample_mac_inverted``) so
+that it leaves that register without an inverter. Each tail input passes a ``lockup_latch`` (a wrapper of
+``DLLx1_ASAP7_75t_L``, open while its clock is low) on the clock of the register that launches into it: the
+gated clock of column c - 16, or ``sample_clk``, the clock of the sample register. The array is therefore 16
+shift paths of 960 registers, bit p running through columns p, p + 16, ..., p + 224, which the scan chains use
+in shift mode (plan, Budgets).

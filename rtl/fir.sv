@@ -43,12 +43,12 @@ module fir #(
   logic                       select_q;
   logic [15:0]                sample_first;
   logic [6:0]                 tag_first;
+  logic [15:0]                sample_mac_inverted;
   logic [15:0]                sample_mac;
   logic [6:0]                 tag_mac;
   logic [6:0]                 tag_filter;
   logic [511:0]               tap_active;
   logic [16*HISTORY-1:0]      head;
-  logic [16*HISTORY-1:0]      tail;
   logic [16*TAPS-1:0]         window;
   logic [8*PARALLEL_TAPS-1:0] lane_samples;
   logic [32*PARALLEL_TAPS-1:0] lane_taps;
@@ -106,10 +106,14 @@ module fir #(
     .gclk        (start_clk)
   );
 
+  // The sample enters the history from this register's inverted output without an inverter, so
+  // it is held as its complement.
   always_ff @(posedge start_clk) begin
-    sample_mac <= sample_first;
+    sample_mac_inverted <= ~sample_first;
     tag_mac <= tag_first;
   end
+
+  assign sample_mac = ~sample_mac_inverted;
 
   clock_gate u_filter_gate (
     .clk         (clk),
@@ -155,17 +159,17 @@ module fir #(
   end
 
   // history of 15 past samples a channel, sample k-1 at bits 16k-1:16k-16
-  assign tail = {head[16*(HISTORY-1)-1:0], sample_mac};
-
   fir_history #(
-    .STAGES (64),
-    .WIDTH  (16*HISTORY)
+    .STAGES  (64),
+    .BITS    (16),
+    .SAMPLES (HISTORY)
   ) u_history (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .shift   (visit_stage[6]),
-    .tail    (tail),
-    .head    (head)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .shift      (visit_stage[6]),
+    .sample_clk (start_clk),
+    .sample     (sample_mac),
+    .head       (head)
   );
 
   // lane inputs, X taps 0 to 7, X taps 8 to 15, Y taps 0 to 7, Y taps 8 to 15

@@ -142,6 +142,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
 
+[[allow]]
+what = "latch"
+names = ["u_fir.u_history.g_tail_latch*"]
+reason = "lockup latches at the tail of each column of the filter's history array, open while the clock of the register that launches into them is low, so that the hop between two clock gates has half a period of hold"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
