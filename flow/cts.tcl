@@ -18,10 +18,21 @@ set cells_before [lsort [instance_names]]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
-# the port buffers stay through every later repair
+# the port buffers stay through every later repair, also those that placement's repair had put there
 foreach name [instance_names] {
   if {[lsearch -exact -sorted $cells_before $name] < 0} {
     set_dont_touch [get_cells $name]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
   }
 }
 
@@ -45,7 +56,95 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew
+# The lockup latches between the history's columns leave the clock net while the tree is built, so that
+# each column's 64 registers can fill one leaf cluster, and then take the clock net of the register that
+# launches into them: a latch closes on the same edge as its launching register and opens half a period
+# later. The 16 latches behind the sample register, which lie far from it, stay on its gate's tree, whose
+# leaves the tree builder places for them.
+set history_latches {}
+foreach inst [$block getInsts] {
+  if {[string match DLL* [[$inst getMaster] getName]]
+      && [string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]} {
+    set clock_pin [$inst findITerm CLK]
+    set gate ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm ENA] ne "NULL"} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      puts "Error: lockup latch [$inst getName] is not clocked by a clock gate"
+      exit 1
+    }
+    if {![string match $scan_shift_path_pattern [string map {\\ {}} [$gate getName]]]} {
+      continue
+    }
+    lappend history_latches [list $clock_pin $gate]
+    $clock_pin disconnect
+  }
+}
+puts "cts: [llength $history_latches] lockup latches of the history off the tree"
+
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+# Each latch takes the clock net of the register that launches into it, through the repeaters of
+# placement.
+foreach entry $history_latches {
+  lassign $entry clock_pin gate
+  set launch ""
+  set net [[[$clock_pin getInst] findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $launch eq "" && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    } elseif {[$driver findITerm CLK] ne "NULL"} {
+      set launch $driver
+    } elseif {[regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if {$launch eq ""} {
+    puts "Error: no register launches into lockup latch [[$clock_pin getInst] getName]"
+    exit 1
+  }
+  $clock_pin connect [[$launch findITerm CLK] getNet]
+}
+# Each lockup latch stands beside the buffer of its leaf, so that it adds no long wire to the leaf and
+# closes ahead of its launching register.
+# The leaves of the history's columns route at twice the width and spacing, which halves the skew
+# along each leaf's wire between the two registers of a hop.
+create_ndr -name history_leaf -width *2 -spacing *2
+set history_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]
+      && [string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]} {
+    lappend history_leaves [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+set history_leaves [lsort -unique $history_leaves]
+foreach leaf $history_leaves {
+  assign_ndr -ndr history_leaf -net $leaf
+}
+foreach entry $history_latches {
+  set latch [[lindex $entry 0] getInst]
+  set near $latch
+  foreach iterm [[[$latch findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set near [$iterm getInst]
+    }
+  }
+  $latch setLocation {*}[lrange [$near getLocation] 0 1]
+  $latch setPlacementStatus PLACED
+}
+puts "cts: [llength $history_leaves] leaves of the history at twice the width and spacing, latches at their leaf buffers"
+detailed_placement
 estimate_parasitics -placement
 set report [open $results_dir/cts.rpt w]
 puts $report "tree"
@@ -165,11 +264,14 @@ write_timing_report $report $slow $fast_corner
 
 # Setup is repaired here. Hold waits for the next stage, which puts the chains in order along the
 # tree first, since most ends that miss hold here are chain hops.
-repair_timing -setup -setup_margin $cts_setup_margin
+outside_shift_paths {repair_timing -setup -setup_margin $cts_setup_margin}
 set hold_cells {}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# hops of the history array that miss hold are mended at their clocks, ahead of any repair of hold
+mend_shift_path_hops $report
 
 puts $report "after repair"
 write_clock_report $report $timing_corners

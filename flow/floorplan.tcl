@@ -15,7 +15,7 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# area with every flop counted as its scan twin
+# area with every flop counted as its scan twin, but those of the history's shift paths, which stay plain
 set twin_area [dict create]
 foreach pair $scan_twins {
   set twin [[ord::get_db] findMaster [lindex $pair 1]]
@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
-  } elseif {[dict exists $twin_area [$master getName]]} {
+  } elseif {[dict exists $twin_area [$master getName]]
+            && ![string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]} {
     set cell_area [expr {$cell_area + [dict get $twin_area [$master getName]]}]
   } else {
     set cell_area [expr {$cell_area + $area}]

@@ -25,7 +25,7 @@ write_timing_report $report $slow $fast_corner
 # here were false and cost setup; hold is repaired on extracted wires after routing.
 set cells_before [lsort [instance_names]]
 global_route -start_incremental
-repair_timing -setup -setup_margin $groute_setup_margin
+outside_shift_paths {repair_timing -setup -setup_margin $groute_setup_margin}
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/congestion_groute.rpt
 estimate_parasitics -global_routing

@@ -27,9 +27,11 @@ write_timing_report $report $slow $fast_corner
 
 # repair on extracted wires, then routes for the nets that changed
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_hold $route_hold_margin
+size_shift_path_leaves $report $shift_path_leaf_slew
+mend_shift_path_leaves $report $shift_path_hold_margin
+repair_design -slew_margin $route_slew_margin
+outside_shift_paths {repair_timing -setup -setup_margin 0}
+repair_hold_outside_shift_paths $route_hold_margin
 detailed_placement
 global_route -end_incremental
 route_in_detail

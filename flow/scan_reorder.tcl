@@ -90,7 +90,8 @@ proc tree_path {net} {
 }
 
 # Scan elements that a net feeds, through buffers and inverters: {kind instance output_net inverted}.
-# The repairs before this stage rebuffered some of the flops' outputs with pairs of inverters.
+# The repairs before this stage rebuffered some of the flops' outputs with pairs of inverters. A flop of
+# a shift path is entered at its data input.
 proc scan_loads {net {inverted 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -104,11 +105,15 @@ proc scan_loads {net {inverted 0}} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop $inst [[$inst findITerm QN] getNet] $inverted]
+    } elseif {$pin eq "D" && [string match DLL* $master] && [string match $::scan_shift_path_pattern [plain [$inst getName]]]} {
+      lappend found [list pathlatch $inst [[$inst findITerm Q] getNet] $inverted]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch $inst [[$inst findITerm Q] getNet] $inverted]
-    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master] && [$inst findITerm Y] ne "NULL"
+    } elseif {$pin eq "D" && [$inst findITerm SI] eq "NULL" && [string match $::scan_shift_path_pattern [plain [$inst getName]]]} {
+      lappend found [list path $inst [[$inst findITerm QN] getNet] $inverted]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master] && [$inst findITerm Y] ne "NULL"
               && [[$inst findITerm Y] getNet] ne "NULL"} {
-      set more [scan_loads [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      set more [scan_loads [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match *INV* $master]}]]
       if {[llength $more]} {
         lappend found {*}$more
         lappend ::scan_buffers $inst
@@ -139,10 +144,10 @@ proc exit_attach {bterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master] || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master] || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
       break
     }
-    set inverted [expr {$inverted ^ [string match INV* $master]}]
+    set inverted [expr {$inverted ^ [string match *INV* $master]}]
     if {!$inverted} {
       set attach [$inst findITerm A]
     }
@@ -191,9 +196,12 @@ if {[llength $chains] != $scan_chain_count} {
   exit 1
 }
 
-# flops and latches: clock leaf, domain, place and clock arrival
+# flops and latches: clock leaf, domain, place and clock arrival. A shift path stays whole behind the
+# flop that enters it, which then stands for the path in the order, up to the path's last flop.
+array set path_members {}
 foreach chain $chains {
   set previous ""
+  set entry ""
   foreach element [dict get $chain elements] {
     lassign $element kind inst
     set name [$inst getName]
@@ -202,6 +210,20 @@ foreach chain $chains {
     set flop_domain($name) $tree_ports([lindex [tree_path $leaf] 0])
     set flop_place($name) [centre $inst]
     set odb_name([plain $name]) $name
+    if {$kind in {path pathlatch}} {
+      if {$entry eq ""} {
+        set entry $previous
+        set path_members($entry) {}
+      }
+      lappend path_members($entry) [list $kind $name]
+      set previous $name
+      continue
+    }
+    if {$entry ne ""} {
+      set path_end [lindex $path_members($entry) end 1]
+      set flop_window($path_end) [clock_window [get_pins $path_end/CLK]]
+      set entry ""
+    }
     if {$kind eq "flop"} {
       set flop_window($name) [clock_window [get_pins $name/CLK]]
       if {$previous ne ""} {
@@ -212,6 +234,14 @@ foreach chain $chains {
       set previous ""
     }
   }
+  if {$entry ne ""} {
+    set path_end [lindex $path_members($entry) end 1]
+    set flop_window($path_end) [clock_window [get_pins $path_end/CLK]]
+  }
+}
+puts $report "shift paths [array size path_members] of [lsort -unique [lmap {entry members} [array get path_members] {llength [lsearch -all -index 0 $members path]}]] flops"
+proc scan_length {elements} {
+  return [expr {[llength [lsearch -all -index 0 $elements flop]] + [llength [lsearch -all -index 0 $elements path]]}]
 }
 
 # Hop from flop a to flop b: the clock skew that its hold must cover, late capture against early
@@ -290,13 +320,15 @@ proc write_chains {file} {
   set index 0
   foreach chain $::chains {
     set elements [dict get $chain elements]
-    puts $handle "chain $index [dict get $chain scan_in] [dict get $chain scan_out] flops [llength [lsearch -all -index 0 $elements flop]]"
+    puts $handle "chain $index [dict get $chain scan_in] [dict get $chain scan_out] flops [scan_length $elements]"
     foreach element $elements {
       lassign $element kind inst
       set name [$inst getName]
-      if {$kind eq "flop"} {
+      if {$kind in {flop path}} {
         set domain $::flop_domain($name)
-        puts $handle "  flop [plain $name] $domain"
+        puts $handle "  $kind [plain $name] $domain"
+      } elseif {$kind eq "pathlatch"} {
+        puts $handle "  lockup [plain $name] $::flop_domain($name)"
       } else {
         puts $handle "  lockup [plain $name] $domain"
       }
@@ -523,7 +555,8 @@ proc order_domain {flops entry last} {
 
   set leaves [dict create]
   foreach name $flops {
-    dict lappend leaves $::flop_leaf($name) [list $name [expr {$sign * [lindex $::flop_place($name) $axis]}]]
+    set leaf [expr {[info exists ::path_members($name)] ? "path $name" : $::flop_leaf($name)}]
+    dict lappend leaves $leaf [list $name [expr {$sign * [lindex $::flop_place($name) $axis]}]]
   }
   array unset ::group_first
   array unset ::group_last
@@ -580,6 +613,9 @@ proc order_domain {flops entry last} {
   foreach group $order {
     set ::group_first($group) [lindex [dict get $members $group] 0]
     set ::group_last($group) [lindex [dict get $members $group] end]
+    if {[info exists ::path_members($::group_last($group))]} {
+      set ::group_last($group) [lindex $::path_members($::group_last($group)) end 1]
+    }
   }
 
   set count [llength $order]
@@ -633,6 +669,9 @@ foreach chain $chains end $chain_ends {
       lappend domain_flops [$inst getName]
       continue
     }
+    if {$kind in {path pathlatch}} {
+      continue
+    }
     set ordered [order_domain $domain_flops $entry [expr {$kind eq "end" ? [lindex $end 0] : ""}]]
 
     # A synchronizer's first stage may feed its second stage alone, so no synchronizer flop comes right
@@ -646,8 +685,17 @@ foreach chain $chains end $chain_ends {
     }
     foreach name $ordered {
       lappend elements [list flop [$block findInst $name]]
+      if {[info exists path_members($name)]} {
+        foreach member $path_members($name) {
+          lappend elements [list [lindex $member 0] [$block findInst [lindex $member 1]]]
+        }
+      }
     }
-    set entry $flop_place([lindex $ordered end])
+    set exit [lindex $ordered end]
+    if {[info exists path_members($exit)]} {
+      set exit [lindex $path_members($exit) end 1]
+    }
+    set entry $flop_place($exit)
     set domain_flops {}
     if {$kind eq "latch"} {
       lappend elements $element
@@ -661,7 +709,9 @@ foreach chain $chains end $chain_ends {
 foreach chain $chains {
   foreach element [dict get $chain elements] {
     lassign $element kind inst
-    [$inst findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] disconnect
+    if {$kind ni {path pathlatch}} {
+      [$inst findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] disconnect
+    }
   }
 }
 set chains $ordered_chains
@@ -673,6 +723,15 @@ foreach chain $chains {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
       set previous $inst
+      continue
+    }
+    if {$kind eq "path"} {
+      set net [[$inst findITerm QN] getNet]
+      set previous $inst
+      continue
+    }
+    if {$kind eq "pathlatch"} {
+      set net [[$inst findITerm Q] getNet]
       continue
     }
     [$inst findITerm D] connect $net
@@ -737,7 +796,7 @@ set lengths {}
 set index 0
 foreach chain $chains end $chain_ends {
   lassign $end name unknown step
-  set length [llength [lsearch -all -index 0 [dict get $chain elements] flop]]
+  set length [scan_length [dict get $chain elements]]
   lappend lengths $length
   puts $report [format "chain %d %s %s flops %d ends %s reset_value %d step %d unknown_sources %d" $index \
     [dict get $chain scan_in] [dict get $chain scan_out] $length [plain $name] $reset_value($name) $step $unknown]
@@ -755,7 +814,7 @@ write_chains $results_dir/scan_chains.txt
 # Shift hold is repaired at the fast corner on the ends that miss the margin alone. By default the
 # repair also pads ends that meet it narrowly, which after the new order are most of the hops.
 set cells_before [lsort [instance_names]]
-repair_hold $hold_margin
+repair_hold_outside_shift_paths $hold_margin
 set shift_cells {}
 foreach name [instance_names] {
   if {[lsearch -exact -sorted $cells_before $name] < 0} {
@@ -773,7 +832,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set cells_before [lsort [instance_names]]
-repair_hold $hold_margin
+repair_hold_outside_shift_paths $hold_margin
 set functional_added {}
 foreach name [instance_names] {
   if {[lsearch -exact -sorted $cells_before $name] < 0} {

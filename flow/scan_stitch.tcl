@@ -197,8 +197,85 @@ foreach entry $flops {
 }
 puts "scan: [dict size $first_stages] synchronizer first stages"
 
+# Shift paths: the registers of the history array keep their plain flops, since their own data inputs
+# shift them in both modes. A path starts at the data input that a scan flop's output drives and runs
+# from flop to flop, each output driving the next data input, through the array's lockup latches
+# between columns, to the flop whose output drives no further one. Each chain takes one path whole,
+# right after the scan flop that enters it.
+proc shift_path_element {inst} {
+  return [expr {[string match $::scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]
+                && [$inst findITerm SI] eq "NULL" && [regexp {^(DFF|DLL)} [[$inst getMaster] getName]]}]
+}
+
+proc shift_path_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [shift_path_element [$iterm getInst]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+proc element_output {inst} {
+  set pin [$inst findITerm QN]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm Q]
+  }
+  return [$pin getNet]
+}
+
+set path_flops 0
+set path_elements 0
+foreach inst [$block getInsts] {
+  if {[shift_path_element $inst]} {
+    incr path_elements
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      incr path_flops
+    }
+  }
+}
+set shift_paths [dict create]
+set on_paths 0
+set flops_on_paths 0
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL" || ![llength [shift_path_loads $output]]} {
+    continue
+  }
+  set members {}
+  set next [shift_path_loads $output]
+  while {[llength $next] == 1} {
+    set member [lindex $next 0]
+    lappend members $member
+    set output [element_output $member]
+    set next [expr {$output eq "NULL" ? {} : [shift_path_loads $output]}]
+    if {[llength $members] > $path_elements} {
+      break
+    }
+  }
+  if {[llength $next] > 1 || [llength $members] > $path_elements} {
+    puts "Error: the shift path after [$inst getName] branches or closes on itself"
+    exit 1
+  }
+  dict set shift_paths [$inst getName] $members
+  incr on_paths [llength $members]
+  foreach member $members {
+    if {[string match DFF* [[$member getMaster] getName]]} {
+      incr flops_on_paths
+    }
+  }
+}
+if {$on_paths != $path_elements || $flops_on_paths != $path_flops || [dict size $shift_paths] != $scan_chain_count} {
+  puts "Error: [dict size $shift_paths] shift paths hold $on_paths of $path_elements flops and latches; each of $scan_chain_count chains takes one"
+  exit 1
+}
+puts "scan: [dict size $shift_paths] shift paths of [expr {$path_flops / $scan_chain_count}] flops and [expr {($path_elements - $path_flops) / $scan_chain_count}] lockup latches each"
+
 # Chains are lanes of equal count from south to north, each running west to east, one domain after
-# another, so that each chain changes domain at most once per domain boundary.
+# another, so that each chain changes domain at most once per domain boundary. The flops that enter a
+# shift path are shared out one to a lane, from south to north.
 set scan_inputs [lsort -dictionary [lmap port [get_ports $scan_in_pattern] {get_full_name $port}]]
 set scan_outputs [lsort -dictionary [lmap port [get_ports $scan_out_pattern] {get_full_name $port}]]
 if {[llength $scan_inputs] != $scan_chain_count || [llength $scan_outputs] != $scan_chain_count} {
@@ -212,14 +289,24 @@ proc port_y {name} {
 set scan_inputs [lsort -command {apply {{a b} {expr {[port_y $a] - [port_y $b]}}}} $scan_inputs]
 set scan_outputs [lsort -command {apply {{a b} {expr {[port_y $a] - [port_y $b]}}}} $scan_outputs]
 
-set by_height [lsort -integer -index 3 $flops]
+set path_entries {}
+set lane_flops {}
+foreach entry $flops {
+  if {[dict exists $shift_paths [[lindex $entry 0] getName]]} {
+    lappend path_entries $entry
+  } else {
+    lappend lane_flops $entry
+  }
+}
+set path_entries [lsort -integer -index 3 $path_entries]
+set by_height [lsort -integer -index 3 $lane_flops]
 set total [llength $by_height]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $total / $scan_chain_count}]
   set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
   set lane {}
-  foreach entry [lrange $by_height $first $last] {
+  foreach entry [concat [lrange $by_height $first $last] [list [lindex $path_entries $chain]]] {
     lappend lane [linsert $entry end [dict get $rank [lindex $entry 1]]]
   }
   set lane [lsort -integer -index 4 [lsort -integer -index 2 $lane]]
@@ -265,6 +352,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend elements "flop [string map {\\ {}} [$inst getName]] $domain"
     set previous_domain $domain
     set previous_flop $inst
+    if {[dict exists $shift_paths [$inst getName]]} {
+      foreach member [dict get $shift_paths [$inst getName]] {
+        set kind [expr {[string match DFF* [[$member getMaster] getName]] ? "path" : "lockup"}]
+        lappend elements "$kind [string map {\\ {}} [$member getName]] $domain"
+        set previous_flop $member
+      }
+      set previous_net [element_output $previous_flop]
+    }
   }
 
   # The RTL ties the scan outputs low, and a tie cell goes once it drives nothing else.
@@ -285,7 +380,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   $bterm connect $previous_net
 
-  set length [llength [lsearch -all $elements "flop *"]]
+  set length [expr {[llength [lsearch -all $elements "flop *"]] + [llength [lsearch -all $elements "path *"]]}]
   lappend lengths $length
   puts $report "chain $chain $scan_in $scan_out flops $length"
   foreach element $elements {

@@ -28,12 +28,15 @@ proc swap_to_twin {inst twin} {
   }
 }
 
-# every flop to its scan twin
+# every flop to its scan twin, but those of a shift path, whose chain runs through their data inputs
 set swapped 0
+set kept 0
 set missing {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[dict exists $twins $name]} {
+  if {[string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]] && [string match DFF* $name]} {
+    incr kept
+  } elseif {[dict exists $twins $name]} {
     swap_to_twin $inst [dict get $twins $name]
     incr swapped
   } elseif {[string match DFF* $name] || [string match ASYNC* $name]} {
@@ -44,7 +47,7 @@ if {[llength $missing]} {
   puts "Error: [llength $missing] flops have no scan twin, the first [lindex $missing 0]"
   exit 1
 }
-puts "scan: $swapped flops swapped to their scan twins"
+puts "scan: $swapped flops swapped to their scan twins, $kept flops of shift paths kept"
 global_connect
 
 write_db $results_dir/3_scan.odb

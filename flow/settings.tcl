@@ -118,6 +118,9 @@ set scan_twins {
   {DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L}
 }
 set scan_lockup_master DLLx1_ASAP7_75t_L
+# The history array is a shift register in both modes: its registers keep their plain flops, and each
+# chain runs through one of its 16 shift paths, from a sample register's output to a head register.
+set scan_shift_path_pattern {u_fir.u_history.*}
 set scan_buffer_master BUFx4_ASAP7_75t_L
 set scan_buffer_fanout 24
 set scan_enable_port scan_en
@@ -161,6 +164,10 @@ set clock_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set clock_delay_buffer BUFx8_ASAP7_75t_SL
 set cts_max_skew 40
 set cts_max_slew 65
+# A leaf cluster holds up to 64 registers within 80 um, so that a column of the history array, whose
+# 63 hops join registers of one clock gate, can hang on one leaf.
+set cts_cluster_size 64
+set cts_cluster_diameter 80
 set crossing_clock_tolerance 10
 set macro_clock_lead 30
 set repeater_distance 60
@@ -172,6 +179,17 @@ set hold_margin 5
 set route_thread_count 8
 set groute_setup_margin 5
 set route_hold_margin 10
+# slew, in percent of each limit, that the repairs after routing keep in hand for the sign-off's
+# extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r)
+set route_slew_margin 5
+# hold, in ps on the flow's extraction, that the history's hops are mended to after routing; the sign-off's
+# extraction read them up to 0.8 ps lower (run r13)
+set shift_path_hold_margin 1.5
+# clock slew, in ps at SS on the flow's extraction, to which the history's leaves are sized after routing;
+# the sign-off's limit is 60 ps at TT, and SS reads about 1.2 times TT
+set shift_path_leaf_slew 62
+# distance, in um, within which a history register may take another leaf's clock net after routing
+set shift_path_leaf_reach 15
 set droute_end_iteration 64
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules

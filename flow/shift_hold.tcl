@@ -15,17 +15,17 @@ set slow [lindex $timing_corners 0]
 set report [open $results_dir/shift_hold.rpt w]
 set_extraction_rules_file $extraction_rules
 extract_for_timing
-puts $report "before repair: worst hold $fast_corner [format %.1f [sta::worst_slack_cmd min]]"
+puts $report "before repair: worst hold $fast_corner [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
 
 global_route
 global_route -start_incremental
 set cells_before [lsort [instance_names]]
-repair_hold $route_hold_margin
+repair_hold_outside_shift_paths $route_hold_margin
 
 # The scan enable is a constant in both modes, so no repair sees the slew of its tree: for the slew and
 # load repair it is an input like the others.
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -slew_margin $route_slew_margin
 set_case_analysis 1 [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental
@@ -42,5 +42,5 @@ foreach name [instance_names] {
 }
 extract_for_timing
 puts $report [format "new_cells %d new_area_um2 %.1f" [llength $new_cells] [instance_area $new_cells]]
-puts $report "after repair: worst hold $fast_corner [format %.1f [sta::worst_slack_cmd min]]"
+puts $report "after repair: worst hold $fast_corner [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
 close $report
