@@ -148,3 +148,4 @@ include scripts/checks.mk
 include ci.mk
 include handoff.mk
 include tests/cases/mutant_compare.mk
+include scripts/breakdown.mk

@@ -283,7 +283,8 @@ foreach layer $power_layers {
 }
 pass "signals on [join $signal_layers -], mesh on [dict keys $mesh]"
 
-# scan chains: the hand-off file against the netlist, traced from each scan_in port
+# scan chains: the hand-off file against the netlist, traced from each scan_in port, through scan inputs,
+# lockup latches and the data inputs of shift paths
 set listed [dict create]
 set chain_names {}
 set handle [open $chain_file]
@@ -304,6 +305,9 @@ proc scan_loads {net} {
     set pin [[$iterm getMTerm] getName]
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+      lappend found $iterm
+    } elseif {$pin eq "D" && [$inst findITerm SI] eq "NULL" && [string match DFF* $master]
+              && [string match $::scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $iterm
     } elseif {[repeater_output $iterm] ne "NULL"} {
       lappend found {*}[scan_loads [repeater_output $iterm]]

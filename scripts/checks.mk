@@ -138,10 +138,11 @@ own-scan-shift: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan/scan_shift.log,$$rc)
 
 # control outputs after reset in four states: RTL, synthesized netlist, stitched layout
-own-x-rtl:
+# The RTL instantiates clock gates and lockup latches, which take the cell models of the netlists.
+own-x-rtl: $(OWN_CELLS)
 	@mkdir -p $(OWN_DIR)/x
 	@$(call own_simulator_check,x_after_reset)
-	@$(call four_state_sim,honfleur_drb_reset_x_tb,$(OWN_THREADS),tb/cells/ICGx1_ASAP7_75t_L.v $(OWN_MACRO_MODELS) $(OWN_RTL_FILES) \
+	@$(call four_state_sim,honfleur_drb_reset_x_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL_FILES) \
 	  scripts/reset_x_tb.sv +target=rtl) > $(OWN_DIR)/x/rtl.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/x/rtl.log,$$rc)
 

@@ -14,15 +14,15 @@ set handle [open $chain_file]
 while {[gets $handle line] >= 0} {
   if {[regexp {^chain (\d+) (\S+) (\S+) flops (\d+)$} $line -> chain scan_in scan_out length]} {
     dict set listed $chain [list $scan_in $scan_out $length]
-  } elseif {![regexp {^  (flop|lockup) \S+ \S+$} $line]} {
+  } elseif {![regexp {^  (flop|path|lockup) \S+ \S+$} $line]} {
     puts "scan_chain_balance FAIL unread line in $chain_file: $line"
     exit 1
   }
 }
 close $handle
 
-# Each chain is traced in the stitched netlist from its scan input, through repeaters and lockup
-# latches, to its scan output.
+# Each chain is traced in the stitched netlist from its scan input, through repeaters, lockup latches
+# and the data inputs of the history's shift paths, to its scan output.
 set block [read_layout $::env(OWN_DEF)]
 
 # {scan elements after the net, through repeaters} and whether the net reaches the port
@@ -40,9 +40,12 @@ proc follow {net port} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found [list flop [[$inst findITerm QN] getNet]]
+    } elseif {$pin eq "D" && [$inst findITerm SI] eq "NULL" && [string match DFF* $master]
+              && [string match $::scan_shift_path_pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found [list flop [[$inst findITerm QN] getNet]]
     } elseif {$pin eq "D" && [string match DLL* $master]} {
       lappend found [list latch [[$inst findITerm Q] getNet]]
-    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+    } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lassign [follow [[$inst findITerm Y] getNet] $port] more more_reached
       lappend found {*}$more
       set reached [expr {$reached || $more_reached}]
