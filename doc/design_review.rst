@@ -250,3 +250,93 @@ edges at which the port shows ``out_credit_ready`` high.
      - Settled: the reset's last cycle must be j + 4 or earlier; a load's start is its tap h_3; the count is
        0 after ``core_rst_n``.
      - ``reset_load`` and ``load_cut``
+
+Review of the history array and its scan paths
+----------------------------------------------
+
+Release 1.1 changed the history array's structure and the scan architecture (record r12 gives the reason). The
+changed RTL, flow and plan were reviewed against the requirements and the plan by a review that had no part in
+the change, before the layout of release 1.1 was built. These rows are its findings. The RTL was found to keep
+the array's function at ``head`` and ``tail`` for any sequence of shifts, resets and ``scan_en``, and each chain's
+polarity to follow the bench's rule of one inversion a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The mending of a hop that misses hold moved the capturing register to the launching register's clock net
+       without looking at that net's gate. For the 16 hops from the sample register, whose gate opens on
+       ``visit_stage[2]``, a tail register would load four cycles early.
+     - serious
+     - Only registers and gates of the history array, which all open on ``shift``, trade clock nets.
+     - sign-off ``equiv`` and ``rtl`` on the final layout (run r14)
+   * - H2
+     - A hop whose registers hang on one leaf, or at the boundary between two leaves of a split column, cannot be
+       mended by moving a register, and the flow left such misses to fail at sign-off.
+     - serious
+     - The 240 hops between two gates go through lockup latches on the launching register's clock, which hold
+       by half a period. After routing, hops within a column that come within 1.5 ps of missing hold are mended
+       by sizing the two leaves' buffers; a miss that stays is not hidden.
+     - the route stage's report and the sign-off's hold in both modes at SS, TT and FF (run r14)
+   * - H3
+     - A hop within a column holds by about 5 ps at the fast corner, the history's inputs are left out of every
+       repair of hold, setup repair could swap a history register to SLVT, and the flow looks at FF and
+       placement estimates only.
+     - serious
+     - The sign-off times every hop in both modes at all three corners with its own extraction; the route stage
+       mends to a margin on extracted wires; the history registers stay LVT in the layout (counted in r14).
+     - sign-off ``slack``; ``make history-hops`` on the final layout (run r14)
+   * - H4
+     - The floorplan counted the history's plain flops at their scan twins' area, about 1,120 um2 too much, so
+       the starting utilization would fall to about 50.7%.
+     - serious
+     - The floorplan counts the registers of the shift paths at their own area.
+     - ``check-floorplan`` and the own starting-utilization check: 52.00% (run r14)
+   * - H5
+     - The leaf clusters of 64 registers within 80 um apply to every tree, and the 240 gates add loads to the
+       ungated tree; skew, insertion and clock slew could move.
+     - moderate
+     - Kept, and measured: skew and insertion in each domain and at the crossing registers.
+     - the own clock-tree check and the sign-off's ``clocks`` and ``electrical`` (run r14)
+   * - H6
+     - The clock power saved is not shown: 240 gates put about 0.4 pF on the ungated tree, and the registers'
+       clock pins are the same as before.
+     - moderate
+     - The power on the workload is compared with release 1.0's, by unit and class.
+     - ``make breakdown`` on runs r12 and r14
+   * - H7
+     - The mending ignores its effect on other paths, slew and skew, and re-times the whole array for each try.
+     - moderate
+     - A leaf's size stays only if the block's worst setup and hold stay; the tree's reports follow the
+       mending; the stage's time is recorded.
+     - the clock-tree stage and route stage reports (run r14)
+   * - H8
+     - The chain order file listed the history's plain registers as scan flops, and the integration notes said
+       that every element of a chain is a scan flop.
+     - moderate
+     - The file lists them as ``path`` and their latches as ``lockup``; the integration notes say that they have
+       no scan input and how they behave in a capture cycle.
+     - ``check-floorplan`` and the own chain check, which trace every chain through them
+   * - H9
+     - The locked scan bench checks each chain's length and polarity in shift alone: not a capture cycle, not the
+       gates' enables, not the order within a path.
+     - moderate
+     - Not fixed in this release: an own capture test is open.
+     - none; listed in the README's open items
+   * - H10
+     - The plan's figures named no run, left out the 16 hops from the sample register and the hops that cannot
+       be mended, and its clock-tree section omitted the 240 gates; this table had no rows for the change.
+     - minor
+     - The plan's Budgets and Clock trees sections and this table.
+     - reading of the plan against run r14
+   * - H11
+     - Units, integration notes, README and a flow comment still described the array as before.
+     - minor
+     - Rewritten from run r14.
+     - reading of the documents
