@@ -3,20 +3,43 @@ Runs
 
 Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
 ``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
-Area is standard-cell area without macros. A figure that the record does not give is marked n/r.
+Area is standard-cell area without macros. A figure that the record does not give is marked n/r. The trials of
+record r13 (t12a to t12r) give, where they reached the sign-off's slack check ("GDS, slack"), that check's
+slack, and otherwise the flow's setup after the tree's repair or at the end and the worst hold of the history's
+hops at the clock tree before any repair of hold; their area is at the last stage reached. Overflow is that of
+global routing, which detailed routing then cleared.
 
-====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
-run   record                      stage reached       WNS      TNS      hold      overflow  DRC    area um2
-====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
-r01   First synthesis             synthesis           -142     -2480    +14       n/a       n/a    9,735
-r02   Scan data inputs in func    placement           +55.5    0        n/a       0         n/a    12,709
-r03   First full pass             GDS, sign-off       +16.1    0        +1.6      0         ~1600  15,914
-r04   Upright macros              routing (trial)     +98.2    0        met       0         0      14,777
-r05   Scan order along the tree   GDS, sign-off       +75.4    0        -3.2      0         0      13,047
-r06   Last misses of r05          GDS, sign-off       +97.2    0        +2.6      0         0      13,195
-r07   Sign-off from make signoff  GDS, sign-off       +97.2    0        +2.6      0         0      13,195
-r08   Credit handshake            GDS, slack only     passed   0        +1.0      0         n/r    n/r
-r09   Credit handshake            GDS, slack, layout  +68.5    0        +6.8      0         0      13,449
-r10   Sign-off, clean checkout    GDS, sign-off       +68.5    0        +6.8      0         0      13,449
-r11   Release 1.0                 GDS, sign-off       +68.5    0        +6.8      0         0      13,449
-====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
+=====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
+run    record                      stage reached       WNS      TNS      hold      overflow  DRC    area um2
+=====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
+r01    First synthesis             synthesis           -142     -2480    +14       n/a       n/a    9,735
+r02    Scan data inputs in func    placement           +55.5    0        n/a       0         n/a    12,709
+r03    First full pass             GDS, sign-off       +16.1    0        +1.6      0         ~1600  15,914
+r04    Upright macros              routing (trial)     +98.2    0        met       0         0      14,777
+r05    Scan order along the tree   GDS, sign-off       +75.4    0        -3.2      0         0      13,047
+r06    Last misses of r05          GDS, sign-off       +97.2    0        +2.6      0         0      13,195
+r07    Sign-off from make signoff  GDS, sign-off       +97.2    0        +2.6      0         0      13,195
+r08    Credit handshake            GDS, slack only     passed   0        +1.0      0         n/r    n/r
+r09    Credit handshake            GDS, slack, layout  +68.5    0        +6.8      0         0      13,449
+r10    Sign-off, clean checkout    GDS, sign-off       +68.5    0        +6.8      0         0      13,449
+r11    Release 1.0                 GDS, sign-off       +68.5    0        +6.8      0         0      13,449
+r12    Breakdown of release 1.0    GDS, sign-off       +68.5    0        +6.8      0         0      13,449
+t12a   History trials (r13)        scan order          +46.4    n/r      -11.0     n/r       n/r    12,567
+t12b   History trials (r13)        scan order          +67.1    n/r      -19.1     n/r       n/r    11,668
+t12c   History trials (r13)        clock tree          +51.3    n/r      -14.3     n/r       n/r    11,317
+t12c4  History trials (r13)        clock tree          +59.1    n/r      -13.4     n/r       n/r    11,369
+t12d   History trials (r13)        GDS, slack          +18.8    0        -3.3      n/r       n/r    11,433
+t12e   History trials (r13)        GDS, slack          +55.2    0        -13.1     n/r       n/r    11,472
+t12f   History trials (r13)        GDS                 +45.9    n/r      n/r       n/r       n/r    11,385
+t12g   History trials (r13)        clock tree          +26.3    n/r      n/r       n/r       n/r    11,418
+t12h   History trials (r13)        GDS, slack          +65.9    0        -0.8      n/r       n/r    11,547
+t12i   History trials (r13)        GDS                 +11.8    n/r      n/r       n/r       n/r    11,488
+t12j   History trials (r13)        GDS, slack          +95.2    0        -0.4      n/r       n/r    11,535
+t12k   History trials (r13)        GDS, slack          +90.6    0        +0.2      n/r       n/r    11,539
+t12m   History trials (r13)        GDS, slack          +73.0    0        -0.2      n/r       n/r    11,498
+t12n   History trials (r13)        GDS                 +37.7    n/r      n/r       n/r       n/r    11,489
+t12o   History trials (r13)        GDS, slack          +62.1    0        +0.2      n/r       n/r    11,490
+t12p   History trials (r13)        GDS, slack          +53.7    0        -0.2      n/r       n/r    11,492
+t12q   History trials (r13)        GDS, slack          +62.1    0        -0.7      n/r       n/r    11,490
+t12r   History trials (r13)        GDS, slack          +76.9    0        +0.3      n/r       n/r    11,489
+=====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
