@@ -3,15 +3,16 @@ Integration notes
 
 These notes are for the chip team that places 24 ``honfleur_drb`` slices between the search block and the link
 formatters. The block is flat, holds 12 SRAM macros, and is closed for setup and hold in functional and scan shift
-modes at SS, TT and FF. Figures below are from run r10, a clean build of the layout that release 1.0 hands over.
+modes at SS, TT and FF. Figures below are from run r14, a clean build of the layout that release 1.1 hands over;
+run r16 built it again from the landed commits and gave the same figures, tables and picture.
 
 Outline
 -------
 
-The die is 514.674 x 172.800 um (88,936 um2), with a core of 510.354 x 168.480 um inside a 2.16 um margin. The
+The die is 495.396 x 172.800 um (85,604 um2), with a core of 491.076 x 168.480 um inside a 2.16 um margin. The
 starting utilization is 52.00%, counted as standard cells and macros over the core. Every macro stands upright,
 since its M4 pins can be reached only from the side, so two tap macros stacked set the height. The aspect is
-therefore about 3:1 (3.03:1 for the core, 2.98:1 for the die), not the strip of about 5:1 that the specification
+therefore about 3:1 (2.91:1 for the core, 2.87:1 for the die), not the strip of about 5:1 that the specification
 asks for, and it stands as an open item of the sign-off.
 
 A strip of about 5:1 at the same height costs area, since no macro can lie down:
@@ -19,14 +20,14 @@ A strip of about 5:1 at the same height costs area, since no macro can lie down:
 ===========================  ======================  ======================
 figure                       this outline            about 5:1, same height
 ===========================  ======================  ======================
-die (um)                     514.674 x 172.800       864.0 x 172.8
-core area (um2)              85,984                  144,839
-cells and macros (um2)       44,708                  44,708
-starting utilization         52.0%                   30.9%
-aspect                       2.98:1                  5.0:1
+die (um)                     495.396 x 172.800       864.0 x 172.8
+core area (um2)              82,736                  144,839
+cells and macros (um2)       43,021                  43,021
+starting utilization         52.0%                   29.7%
+aspect                       2.87:1                  5.0:1
 ===========================  ======================  ======================
 
-The wider outline would leave the macros where they are and add about 350 um of rows that the logic does not
+The wider outline would leave the macros where they are and add about 370 um of rows that the logic does not
 need. The chip team chooses between the two. The layout of this release is the first.
 
 Pins
@@ -34,34 +35,34 @@ Pins
 
 Every signal pin is on M4 to M7 at the die edge. Positions run along the edge from the die's lower left corner,
 x on the north edge and y on the west and east edges. The table is printed by ``make pin-table`` from the routed
-layout of run r10.
+layout of run r14.
 
 =====  ====================  =====  =====  ====================
 side   port                  pins   layer  position (um)
 =====  ====================  =====  =====  ====================
-west   scan_en               1      M4     109.404
-west   ing_data              13     M6     138.448 to 145.360
-west   ing_data              19     M4     138.492 to 145.308
-west   ing_valid             1      M6     145.744
-west   ing_rst_n             1      M4     145.788
-west   ing_clk               1      M4     146.172
+west   scan_en               1      M4     87.516
+west   ing_data              16     M4     130.812 to 141.180
+west   ing_data              16     M6     130.896 to 141.136
+west   ing_clk               1      M6     140.88
+west   ing_valid             1      M4     141.084
+west   ing_rst_n             1      M4     141.564
 west   scan_in               16     M4     169.116 to 170.556
-north  trig_data             36     M5     138.492 to 162.396
-north  trig_data             28     M7     138.576 to 162.384
-north  trig_accept           1      M7     159.568
-north  trig_valid            1      M5     159.612
-north  trig_ready            1      M5     159.708
-north  core_clk              1      M7     263.248
-north  core_rst_n            1      M5     263.292
-east   scan_out              16     M4     87.516 to 88.956
-east   out_valid             1      M4     122.652
-east   out_clk               1      M6     122.704
-east   out_credit            1      M4     122.748
-east   out_rst_n             1      M6     122.832
-east   out_credit_ready      1      M6     123.600
-east   out_ctrl              1      M6     124.496
-east   out_data              41     M4     125.436 to 142.524
-east   out_data              23     M6     126.032 to 142.416
+north  trig_data             27     M7     134.352 to 158.288
+north  trig_data             37     M5     134.364 to 158.268
+north  trig_ready            1      M7     157.648
+north  trig_valid            1      M7     157.904
+north  trig_accept           1      M5     158.076
+north  core_clk              1      M7     253.648
+north  core_rst_n            1      M5     253.692
+east   scan_out              16     M4     86.076 to 87.516
+east   out_credit_ready      1      M6     132.688
+east   out_rst_n             1      M6     132.816
+east   out_credit            1      M4     132.828
+east   out_clk               1      M4     132.924
+east   out_valid             1      M6     132.944
+east   out_ctrl              1      M4     133.98
+east   out_data              38     M4     134.556 to 156.732
+east   out_data              26     M6     134.992 to 156.752
 =====  ====================  =====  =====  ====================
 
 The south edge has no signal pin, so the next slice can abut it. ``VDD`` and ``VSS`` are pins on the block's M9
@@ -89,8 +90,8 @@ VSS    y = 129.6 um (three quarters)  the same x
 =====  =============================  =============================================
 
 Each bump is a 16 um pad on M9 that meets every strap of its net under it. With the macros at 4.5 mW per ring
-bank and 3 mW per tap macro and the cells at the workload's activity, the drop was 2.13% on VDD (14.9 mV) and
-1.90% on VSS in run r10, against 3% for the block alone. The block takes the whole 3%: where the chip's own grid drops too,
+bank and 3 mW per tap macro and the cells at the workload's activity, the drop was 2.37% on VDD (16.6 mV) and
+1.76% on VSS in run r14, against 3% for the block alone. The block takes the whole 3%: where the chip's own grid drops too,
 the two add, and the chip must share the limit out between the levels.
 
 Clocks
@@ -112,18 +113,18 @@ and the chip must deliver the two clocks to the ports with the skew that it budg
 synchronizers in the output FIFO.
 
 Clock insertion and skew inside the block, from the port to the registers, with the sign-off's extraction of run
-r10 (the port's driving cell left out):
+r14 (the port's driving cell left out):
 
 =========  ===========================  ===========================  ===========================
 clock      SS insertion / skew (ps)     TT insertion / skew (ps)     FF insertion / skew (ps)
 =========  ===========================  ===========================  ===========================
-core_clk   277.1 / 51.2                 218.2 / 45.2                 189.9 / 45.0
-ing_clk    287.2 / 15.9                 225.4 / 13.0                 192.2 / 12.4
-out_clk    104.9 / 3.5                  80.5 / 3.4                   67.7 / 3.7
+core_clk   258.7 / 37.0                 205.5 / 30.2                 177.7 / 26.4
+ing_clk    253.2 / 18.8                 201.7 / 19.7                 175.2 / 21.0
+out_clk    127.3 / 9.5                  97.6 / 8.4                   81.6 / 8.0
 =========  ===========================  ===========================  ===========================
 
-Between ``core_clk`` and ``ing_clk`` at the crossing registers the skew is 58.7 ps at SS, 47.8 ps at TT and
-44.0 ps at FF. The chip balances ``core_clk`` and ``ing_clk`` to arrive at the ports together. ``out_clk`` needs
+Between ``core_clk`` and ``ing_clk`` at the crossing registers the skew is 26.5 ps at SS, 19.3 ps at TT and
+17.4 ps at FF. The chip balances ``core_clk`` and ``ing_clk`` to arrive at the ports together. ``out_clk`` needs
 no balance against them.
 
 Port budgets
@@ -133,15 +134,15 @@ The specification's port budgets count from the mean arrival of the port's clock
 that the chip's clock tree and the block's are budgeted apart. In the hand-off constraints each budget is
 written as a number: the clock's arrival at the block's register nearest the tree's mean arrival is added to the
 budget, and a comment names that register. A late input budget takes the late arrival, an early one the early
-arrival; an output's late budget counts from the early arrival and its early budget from the late one. Run r10
+arrival; an output's late budget counts from the early arrival and its early budget from the late one. Run r14
 gave these arrivals, with the port's driving cell:
 
 =========  =================  =================  =================
 clock      SS early / late    TT early / late    FF early / late
 =========  =================  =================  =================
-core_clk   265.5 / 306.7      204.2 / 236.3      171.4 / 200.3
-ing_clk    260.9 / 300.3      203.0 / 233.8      173.0 / 198.7
-out_clk    109.6 / 129.5      83.5 / 98.1        69.5 / 81.2
+core_clk   226.8 / 268.7      180.2 / 211.9      155.3 / 182.5
+ing_clk    229.5 / 262.5      178.6 / 203.7      151.3 / 173.1
+out_clk    135.1 / 155.5      103.2 / 118.4      85.5 / 97.9
 =========  =================  =================  =================
 
 In shift mode the three tester clocks use the same registers.
@@ -182,11 +183,18 @@ into all three clock ports, arriving within 50 ps of each other. ``scan_in`` and
 delay at most and 0.5 ns at least, and ``scan_out`` 2.0 ns of output delay at most and none at least, against the
 tester clock at the core port.
 
-Where a chain passes from one clock domain to another it has a lockup latch (11 in all), which passes data on
-the low phase of the clock of the flop before it. Every scan flop passes its scan data inverted and the latches do not,
-so a chain of an odd number of flops returns its input inverted. Each chain ends on a flop that reset sets, so no
-scan output is unknown after reset. The chain order, with each flop's clock and each lockup latch, is handed over
-in ``honfleur_drb_scan_chains.txt``. In functional mode ``scan_en`` must be held low and ``scan_in`` held still.
+Each chain runs through one of the 16 shift paths of the filter's history array: 960 plain registers
+(``DFFHQN`` cells, no scan input and no scan enable), entered from the sample register ``u_fir.sample_mac_inverted[p]``
+and left from the head register of column p + 224. The array shifts by its own data inputs in shift mode, and
+in a capture cycle (``scan_en`` low) its registers take their predecessors if the scan flop
+``u_fir.visit_stage[6]`` was loaded with 1, and hold otherwise. Where a chain passes from one clock domain to
+another it has a lockup latch (15 in all), which passes data on the low phase of the clock of the flop before
+it, and within each path 15 more lockup latches of the array itself sit between its columns. Every scan flop and
+every register of a path passes its data inverted and the latches do not, so a chain of an odd number of flops
+returns its input inverted. Each chain ends on a flop that reset sets, so no scan output is unknown after reset.
+The chain order is handed over in ``honfleur_drb_scan_chains.txt``: a line ``chain N scan_in[i] scan_out[j] flops
+L``, then one line an element, ``flop`` for a scan flop, ``path`` for a register of a shift path, ``lockup`` for
+a latch, each with its clock. In functional mode ``scan_en`` must be held low and ``scan_in`` held still.
 
 Hand-off files
 --------------
@@ -214,38 +222,41 @@ driving cell.
 Timing and hold cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's extraction of run r10, each mode and corner timed alone under the block's own constraints (ps):
+The sign-off's extraction of run r14, each mode and corner timed alone under the block's own constraints (ps):
 
 =====  ======  =========  =========  =============  ========  ========  ============
 mode   corner  setup WNS  setup TNS  setup failing  hold WNS  hold TNS  hold failing
 =====  ======  =========  =========  =============  ========  ========  ============
-func   SS      68.6       0.0        0              17.3      0.0       0
-func   TT      225.8      0.0        0              14.2      0.0       0
-func   FF      253.0      0.0        0              6.9       0.0       0
-shift  SS      828.0      0.0        0              17.3      0.0       0
-shift  TT      844.4      0.0        0              14.2      0.0       0
-shift  FF      855.2      0.0        0              6.9       0.0       0
+func   SS      73.9       0.0        0              14.7      0.0       0
+func   TT      234.2      0.0        0              6.5       0.0       0
+func   FF      261.9      0.0        0              0.3       0.0       0
+shift  SS      821.4      0.0        0              14.7      0.0       0
+shift  TT      842.1      0.0        0              6.5       0.0       0
+shift  FF      852.3      0.0        0              0.3       0.0       0
 =====  ======  =========  =========  =============  ========  ========  ============
 
-Hold buffers and delay cells in the final layout, by the repair that inserted them, against 13,448.5 um2 of
+Hold buffers and delay cells in the final layout, by the repair that inserted them, against 11,061.5 um2 of
 standard cells (the specification allows 8%):
 
 ==========================================  =====  ==========  =========
 repair                                      cells  area (um2)  share (%)
 ==========================================  =====  ==========  =========
-clock tree stage, repair after the tree     80     4.7         0.03
-scan order stage, shift hold                3007   226.8       1.69
-scan order stage, functional hold           9      0.6         0.00
-global routing stage, repair on the routes  391    28.4        0.21
-detailed routing stage, functional hold     4202   256.8       1.91
-shift hold after routing                    18     1.1         0.01
+clock tree stage, repair after the tree     13     1.0         0.01
+scan order stage, shift hold                493    40.2        0.36
+scan order stage, functional hold           7      0.5         0.00
+global routing stage, repair on the routes  28     1.7         0.02
+detailed routing stage, functional hold     955    55.9        0.51
+shift hold after routing                    10     0.6         0.01
 last stage, setup repair                    0      0.0         0.00
-delay cells under other names               489    28.5        0.21
-total                                       8196   546.9       4.07
+delay cells under other names               510    29.7        0.27
+total                                       2016   129.7       1.17
 ==========================================  =====  ==========  =========
 
 The repairs after the tree and on the global routes are setup repairs, which also buffer short paths. Delay cells
-under other names are HB delay cells that a setup or slew repair placed.
+under other names are HB delay cells that a setup or slew repair placed. No hold cell drives a register of the
+filter's history array: its hops hold by their registers' own delay, and the worst of them sets the hold
+figures at TT and FF above, +0.3 ps at FF, which leaves less than the 4 to 6 ps by which hold inside a block has
+been seen to read worse in flat timing at a top. The chip team should time the block flat once.
 
 Read-back
 ~~~~~~~~~
@@ -254,18 +265,18 @@ Read-back
 sides, obstructions, supply pins, and in the GDS every placed cell), the netlist with each corner's SPEF (every
 loaded net annotated), and each mode and corner's Liberty view as the model of the block under that mode and
 corner's hand-off constraints, against the netlist with its parasitics under the same constraints. The Liberty
-views agree within 4.2 ps in run r10, against a tolerance of 7 ps.
+views agree within 4.9 ps in run r14 (``scan_in[6]`` setup, shift at TT), against a tolerance of 7 ps.
 
 Known limits
 ~~~~~~~~~~~~
 
 - Delays through the SRAMs rest on their typical-only views, derated by 10%, and are estimates.
 - The output budgets of the hand-off constraints carry no credit for the clock path that the output's register
-  shares with the reference register, so they are tighter than the block's own constraints, by up to 20 ps at
+  shares with the reference register, so they are tighter than the block's own constraints, by up to 23 ps at
   SS.
-- The clock pins of a timing view carry their whole net's capacitance (16.2 fF on ``core_clk``), so a driver at
-  the top delays the clock up to 6.7 ps more than on the routed net, and input setup and output hold read up to
-  4.3 ps optimistic.
+- The clock pins of a timing view carry their whole net's capacitance (16.2 fF on ``core_clk`` in run r10, not
+  measured again), so a driver at the top delays the clock up to 6.7 ps more than on the routed net, and input
+  setup and output hold read up to 4.3 ps optimistic.
 - The reset ports, and in functional mode the scan inputs, are bounded in the block's constraints by one period
   of wire with the clock latency ignored. A timing view cannot hold that bound: it times them as synchronous
   inputs, and the top must bound these wires itself.

@@ -42,4 +42,7 @@ t12o   History trials (r13)        GDS, slack          +62.1    0        +0.2   
 t12p   History trials (r13)        GDS, slack          +53.7    0        -0.2      n/r       n/r    11,492
 t12q   History trials (r13)        GDS, slack          +62.1    0        -0.7      n/r       n/r    11,490
 t12r   History trials (r13)        GDS, slack          +76.9    0        +0.3      n/r       n/r    11,489
+r14    Release 1.1, clean build    GDS, sign-off       +76.9    0        +0.3      1         0      11,062
+r15    Release 1.1 checkout        GDS, sign-off       +76.9    0        +0.3      1         0      11,062
+r16    Release 1.1, landed build   GDS, sign-off       +76.9    0        +0.3      1         0      11,062
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
