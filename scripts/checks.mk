@@ -51,13 +51,13 @@ own_prepare = case "$(1)" in $(OWN_DIR)/layout/*) \
 FORCE:
 
 .PHONY: own-checks own-hold-share own-slvt-share own-scan-balance own-clock-tree own-scan-shift \
-        own-x-rtl own-x-synth own-x-layout own-cell-models own-netlist own-case
+        own-scan-order own-x-rtl own-x-synth own-x-layout own-cell-models own-netlist own-case
 
 # every own check on what exists, each run to its end, failing if any failed
 own-checks:
 	@status=0; \
 	for check in own-scan-balance own-hold-share own-slvt-share own-clock-tree own-scan-shift \
-	             own-x-rtl own-x-synth own-x-layout; do \
+	             own-scan-order own-x-rtl own-x-synth own-x-layout; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -136,6 +136,17 @@ own-scan-shift: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
 	@$(call four_state_sim,honfleur_drb_scan_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) \
 	  tb/scan/honfleur_drb_scan_tb.sv +chains=$(OWN_CHAINS)) > $(OWN_DIR)/scan/scan_shift.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan/scan_shift.log,$$rc)
+
+# Every listed register read in place after coded loads, then two capture cycles unloaded. The probes
+# are generated from the chain order file into the build folder.
+own-scan-order: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
+	@mkdir -p $(OWN_DIR)/scan
+	@$(call own_simulator_check,scan_order)
+	@test -n "$(OWN_LAYOUT)" || { echo "scan_order FAIL no stitched layout in $(OWN_RUN)"; exit 1; }
+	@{ python3 scripts/scan_order_probes.py $(OWN_CHAINS) $(OWN_NETLIST) $(OWN_DIR)/scan/scan_order_probes.sv \
+	  && $(call four_state_sim,honfleur_drb_scan_order_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) \
+	  $(OWN_DIR)/scan/scan_order_probes.sv scripts/scan_order_tb.sv); } > $(OWN_DIR)/scan/scan_order.log 2>&1; \
+	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan/scan_order.log,$$rc)
 
 # control outputs after reset in four states: RTL, synthesized netlist, stitched layout
 # The RTL instantiates clock gates and lockup latches, which take the cell models of the netlists.
