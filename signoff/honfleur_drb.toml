@@ -320,6 +320,14 @@ needs = ["$layout/6_final.def", "$layout/scan_chains.txt"]
 release = true
 
 [[fault]]
+name = "scan_order_flops_swapped"
+build = "tclsh tests/cases/swap_chain_flops.tcl $layout/scan_chains.txt build/own_fault/scan_chains_swapped.txt"
+command = "make own-scan-order OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CHAINS=build/own_fault/scan_chains_swapped.txt"
+says = "misplaced 2 polarity 2"
+needs = ["$layout/6_final.def", "$layout/scan_chains.txt"]
+release = true
+
+[[fault]]
 name = "out_ctrl_reset_dropped_rtl"
 build = "tclsh tests/cases/drop_out_ctrl_reset.tcl"
 command = "make own-x-rtl OWN_DIR=build/own_fault"
