@@ -321,8 +321,8 @@ release = true
 
 [[fault]]
 name = "scan_order_flops_swapped"
-build = "tclsh tests/cases/swap_chain_flops.tcl $layout/scan_chains.txt build/own_fault/scan_chains_swapped.txt"
-command = "make own-scan-order OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CHAINS=build/own_fault/scan_chains_swapped.txt"
+build = "tclsh tests/cases/swap_chain_flops.tcl $layout/scan_chains.txt $layout/scan_chains.txt"
+command = "make own-scan-order OWN_RUN=$layout OWN_DIR=build/own_fault"
 says = "misplaced 2 polarity 2"
 needs = ["$layout/6_final.def", "$layout/scan_chains.txt"]
 release = true

@@ -32,8 +32,11 @@ if {$index < 0 || ![string match {  flop *} [lindex $lines $index]] || ![string 
 set first [lindex $lines $index]
 set lines [lreplace $lines $index [expr {$index + 1}] $next $first]
 
+# The copy is renamed over the target rather than written into it, so that a hard link to an original
+# in its place keeps the undamaged file.
 file mkdir [file dirname $target]
-set handle [open $target w]
+set handle [open $target.new w]
 puts $handle [join $lines \n]
 close $handle
+file rename -force $target.new $target
 puts "chain $chain positions $position and [expr {$position + 1}] swapped in $target: [lindex [split [string trim $first]] 1], [lindex [split [string trim $next]] 1]"
