@@ -327,8 +327,13 @@ polarity to follow the bench's rule of one inversion a register.
      - The locked scan bench checks each chain's length and polarity in shift alone: not a capture cycle, not the
        gates' enables, not the order within a path.
      - moderate
-     - Not fixed in this release: an own capture test is open.
-     - none; listed in the README's open items
+     - Not fixed in release 1.1. After it, the own check ``own-scan-order`` reads every listed register in place
+       after loads that carry each position in binary, then runs two capture cycles with ``visit_stage[6]`` loaded
+       0 and 1 and unloads them: each history register must take its predecessor or hold as its gate's enable
+       says, and all 240 gates must share that enable. It runs at zero delay and sets the macros' read data
+       before each capture, so the macros' own reads and writes in a capture cycle stay unchecked.
+     - ``make own-scan-order`` on the final layout of run r17 (record r18); its fault ``scan_order_flops_swapped``
+       in the release run r19
    * - H10
      - The plan's figures named no run, left out the 16 hops from the sample register and the hops that cannot
        be mended, and its clock-tree section omitted the 240 gates; this table had no rows for the change.

@@ -193,8 +193,12 @@ it, and within each path 15 more lockup latches of the array itself sit between 
 every register of a path passes its data inverted and the latches do not, so a chain of an odd number of flops
 returns its input inverted. Each chain ends on a flop that reset sets, so no scan output is unknown after reset.
 The chain order is handed over in ``honfleur_drb_scan_chains.txt``: a line ``chain N scan_in[i] scan_out[j] flops
-L``, then one line an element, ``flop`` for a scan flop, ``path`` for a register of a shift path, ``lockup`` for
-a latch, each with its clock. In functional mode ``scan_en`` must be held low and ``scan_in`` held still.
+L``, then one line an element, ``flop`` for a scan flop, ``path`` for a register of a shift path, ``lockup`` for a
+latch, each with its clock. In functional mode ``scan_en`` must be held low and ``scan_in`` held still. The file
+was checked against the final netlist by a zero-delay simulation (record r18) that loads each register's position
+in binary and reads every listed register in place, then unloads two capture cycles. The registers that take the
+macros' read data (the ring banks' read words and the filter's tap words) capture what the macros give in that
+cycle, which the simulation set at random: test generation must model the macros or mask those registers.
 
 Hand-off files
 --------------

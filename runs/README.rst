@@ -45,4 +45,7 @@ t12r   History trials (r13)        GDS, slack          +76.9    0        +0.3   
 r14    Release 1.1, clean build    GDS, sign-off       +76.9    0        +0.3      1         0      11,062
 r15    Release 1.1 checkout        GDS, sign-off       +76.9    0        +0.3      1         0      11,062
 r16    Release 1.1, landed build   GDS, sign-off       +76.9    0        +0.3      1         0      11,062
+r17    Release 1.1 checkout        GDS, sign-off       +76.9    0        +0.3      1         0      11,062
+r18    Scan order check            release run, FAIL   +76.9    0        +0.3      1         0      11,062
+r19    Scan order fault mended     release run         +76.9    0        +0.3      1         0      11,062
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
