@@ -8,7 +8,11 @@ foreach vt {LVT SLVT} {
         lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
     }
 }
-lappend libraries $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib
+set macro_libraries [list $lib_dir/fakeram7_2048x39.lib $lib_dir/fakeram_256x128.lib]
+
+# The layout's history registers are RVT flops, which the equivalence check reads too.
+set check_libraries [concat $libraries [lsort [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*]] $macro_libraries]
+lappend libraries {*}$macro_libraries
 
 set lefs [list \
     $platform/lef/asap7_tech_1x_201209.lef \
@@ -18,5 +22,5 @@ set lefs [list \
     $platform/lef/fakeram_256x128.lef]
 
 if {[info exists ::argv0] && [file normalize $::argv0] eq [file normalize [info script]]} {
-    puts [join $libraries " "]
+    puts [join $check_libraries " "]
 }
