@@ -24,10 +24,10 @@ endef
 
 define stage
 	@test -n "$(PNR)" || { echo "PNR is not set by tools/tools.mk"; exit 1; }
-	env $(FLOW_ENV) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
+	env $(FLOW_ENV) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
+.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish eco gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
 
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
@@ -51,6 +51,8 @@ $(RUN)/shift.stamp: $(RUN)/route.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/shift_hold.tcl)
 $(RUN)/finish.stamp: $(RUN)/shift.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/finish.tcl)
+$(RUN)/eco.stamp: $(RUN)/finish.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/eco.tcl)
 
 $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call stage,flow/floorplan.tcl,1_floorplan)
@@ -74,15 +76,36 @@ $(RUN)/6_3_route.odb: $(RUN)/route.stamp $(RUN)/6_2_groute.odb
 	$(call stage,flow/route.tcl,6_3_route)
 $(RUN)/6_4_shift.odb: $(RUN)/shift.stamp $(RUN)/6_3_route.odb
 	$(call stage,flow/shift_hold.tcl,6_4_shift)
-$(RUN)/6_final.odb: $(RUN)/finish.stamp $(RUN)/6_4_shift.odb
-	$(call stage,flow/finish.tcl,6_final)
+$(RUN)/6_5_finish.odb: $(RUN)/finish.stamp $(RUN)/6_4_shift.odb
+	$(call stage,flow/finish.tcl,6_5_finish)
+
+# The last stage repairs hold on the sign-off's extraction of the finished layout at FF, which the
+# sign-off writes from a folder that holds that layout as its final DEF.
+ECO_INPUT = $(RUN)/eco_input
+ECO_EXTRACTION = $(RUN)/eco_extraction
+$(ECO_EXTRACTION)/parasitics/FF.spef: $(RUN)/finish.stamp $(RUN)/6_5_finish.odb
+	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT)
+	cp $(RUN)/6_5_finish.def $(ECO_INPUT)/6_final.def
+	signoff run signoff/$(TOP).toml -D layout=$(ECO_INPUT) --only parasitics --out $(ECO_EXTRACTION) \
+	  > $(RUN)/eco_extraction.log 2>&1 || { tail -5 $(RUN)/eco_extraction.log; exit 1; }
+	test -f $@
+
+ECO_ENV = FLOW_CORNERS=FF FLOW_SPEF=$(abspath $(ECO_EXTRACTION))/parasitics/FF.spef
+$(RUN)/6_6_eco.odb: $(RUN)/eco.stamp $(RUN)/6_5_finish.odb $(ECO_EXTRACTION)/parasitics/FF.spef
+	$(call stage,flow/eco.tcl,6_6_eco,$(ECO_ENV) FLOW_ECO_IN=6_5_finish FLOW_ECO_OUT=6_6_eco \
+	  FLOW_ECO_SDC=$(abspath constraints/func.sdc))
+$(RUN)/6_final.odb: $(RUN)/eco.stamp $(RUN)/6_6_eco.odb
+	$(call stage,flow/eco.tcl,6_final,$(ECO_ENV) FLOW_ECO_IN=6_6_eco FLOW_ECO_OUT=6_final \
+	  FLOW_ECO_SDC=$(abspath constraints/shift.sdc))
 
 # The merge takes the kit's technology and cell LEFs by full path, since a technology file's LEF
 # paths count from the DEF's folder. The SRAMs ship without a layout and stay as their LEF abstract.
 KIT = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram_256x128.lef
-GDS_CELLS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram_256x128.lef
+GDS_CELLS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
 GDS_EMPTY = fakeram.*
 
 $(RUN)/6_final.gds: $(RUN)/6_final.odb flow/merge_gds.py
@@ -113,7 +136,8 @@ reorder: $(RUN)/6_1_reorder.odb
 groute: $(RUN)/6_2_groute.odb
 route: $(RUN)/6_3_route.odb
 shift-hold: $(RUN)/6_4_shift.odb
-finish: $(RUN)/6_final.odb
+finish: $(RUN)/6_5_finish.odb
+eco: $(RUN)/6_final.odb
 gds: $(RUN)/6_final.gds
 route-image: $(RUN)/6_final.png
 

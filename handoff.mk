@@ -92,7 +92,7 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(RUN)/scan_chains.txt
 # under the committed constraints.
 figures_spef = $(HANDOFF)/$(TOP)_$(1).spef
 FIGURES_RUN ?= $(notdir $(RUN))
-HOLD_STAGES = 6_1_cts 6_1_reorder 6_2_groute 6_3_route 6_4_shift 6_final
+HOLD_STAGES = 6_1_cts 6_1_reorder 6_2_groute 6_3_route 6_4_shift 6_5_finish 6_6_eco 6_final
 
 # $(call figure_rules,MODE,CORNER)
 define figure_rules

@@ -270,8 +270,14 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# hops of the history array that miss hold are mended at their clocks, ahead of any repair of hold
-mend_shift_path_hops $report
+# Hops of the history array under the margin are mended at their clocks, ahead of any repair of hold: the
+# leaf buffers of a column's split leaves are sized against each other first, so that a leaf nearer the head
+# is clocked no later than the one that launches into it, and then a hop's registers trade clock nets.
+mend_shift_path_leaves $report $shift_path_tree_margin 3 0
+mend_shift_path_hops $report $shift_path_tree_margin
+mend_shift_path_launches $report $shift_path_tree_margin
+detailed_placement
+estimate_parasitics -placement
 
 puts $report "after repair"
 write_clock_report $report $timing_corners

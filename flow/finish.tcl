@@ -26,7 +26,7 @@ set_thread_count $thread_count
 # fill, in each threshold flavour, since a gap takes the filler of its neighbours' implant
 set fillers {}
 foreach cell $filler_cells {
-  lappend fillers $cell [regsub {_L$} $cell _SL]
+  lappend fillers $cell [regsub {_L$} $cell _SL] [regsub {_L$} $cell _R]
 }
 filler_placement $fillers
 global_connect
@@ -34,9 +34,8 @@ check_placement -verbose
 set report [open $results_dir/final.rpt w]
 puts $report "wiring_faults [check_wiring]"
 
-write_db $results_dir/6_final.odb
-write_def $results_dir/6_final.def
-write_verilog $results_dir/6_final.v
+write_db $results_dir/6_5_finish.odb
+write_def $results_dir/6_5_finish.def
 
 # Hold cells carry the name that hold repair gives them, at every stage.
 set hold_cells {}

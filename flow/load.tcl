@@ -16,6 +16,11 @@ foreach flavour $vt_flavours {
     read_liberty [lindex [lsort $lib] end]
   }
 }
+foreach extra $extra_libraries {
+  lassign $extra group flavour
+  set lib [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${slow_corner}_nldm_*.lib*]
+  read_liberty [lindex [lsort $lib] end]
+}
 foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }

@@ -21,6 +21,14 @@ foreach flavour $vt_flavours {
     read_liberty [lindex [lsort $lib] end]
   }
 }
+foreach extra $extra_libraries {
+  lassign $extra group flavour
+  set lib [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+  if {![llength $lib]} {
+    error "no $group $flavour library at corner $corner"
+  }
+  read_liberty [lindex [lsort $lib] end]
+}
 foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }

@@ -19,6 +19,11 @@ foreach corner $timing_corners {
       read_liberty -corner $corner [lindex [lsort $lib] end]
     }
   }
+  foreach extra $extra_libraries {
+    lassign $extra group flavour
+    set lib [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+    read_liberty -corner $corner [lindex [lsort $lib] end]
+  }
   foreach master $macro_masters {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
   }
@@ -119,12 +124,12 @@ proc clock_gate_pin {inst} {
 # the gates share one enable, so the function stays.
 # A move stays only where the sum of the misses of all hops falls, and a hop that no move mends is
 # reported and left to the sign-off's judgement, never padded.
-proc mend_shift_path_hops {report} {
+proc mend_shift_path_hops {report {margin 0.0}} {
   set block [ord::get_db_block]
   set pins [shift_path_data_pins]
-  set misses [shift_path_misses $pins]
-  set before [shift_path_hold_sum $pins]
-  puts $report [format "shift path hops missing hold before mending %d, sum %.1f ps" [llength $misses] $before]
+  set misses [shift_path_misses $pins $margin]
+  set before [shift_path_hold_sum $pins $margin]
+  puts $report [format "shift path hops under %.1f ps of hold before mending %d, sum %.1f ps" $margin [llength $misses] $before]
   set moved 0
   foreach miss $misses {
     lassign $miss slack launch_name capture_name
@@ -151,7 +156,7 @@ proc mend_shift_path_hops {report} {
       $pin disconnect
       $pin connect $new_net
       estimate_parasitics -placement
-      set after [shift_path_hold_sum $pins]
+      set after [shift_path_hold_sum $pins $margin]
       if {$after > $before + 0.05} {
         set before $after
         incr moved
@@ -164,8 +169,8 @@ proc mend_shift_path_hops {report} {
       estimate_parasitics -placement
     }
   }
-  set left [shift_path_misses $pins]
-  puts $report [format "shift path hops missing hold after mending %d, sum %.1f ps, %d moves" [llength $left] $before $moved]
+  set left [shift_path_misses $pins $margin]
+  puts $report [format "shift path hops under the margin after mending %d, sum %.1f ps, %d moves" [llength $left] $before $moved]
   foreach miss $left {
     puts $report [format "  left %.1f ps from %s to %s" {*}$miss]
   }
@@ -245,60 +250,105 @@ proc move_to_earlier_leaf {report capture pins margin sum_name} {
   return 1
 }
 
-proc mend_shift_path_leaves {report margin} {
+# Sizing goes one step a hop in each pass, over up to the given passes. Registers move to another leaf only
+# where the parasitics are extracted.
+proc mend_shift_path_leaves {report margin {passes 1} {move_registers 1}} {
   set block [ord::get_db_block]
   set pins [shift_path_data_pins]
   set misses [shift_path_misses $pins $margin]
   set before [shift_path_hold_sum $pins $margin]
   set worst_setup [sta::worst_slack_cmd max]
-  puts $report [format "shift path hops under %.1f ps of hold on extracted wires %d, sum %.1f ps" $margin \
-    [llength $misses] $before]
+  puts $report [format "shift path hops under %.1f ps of hold %d, sum %.1f ps" $margin [llength $misses] $before]
   set changes 0
-  foreach miss $misses {
-    lassign $miss slack launch_name capture_name
-    set launch [$block findInst $launch_name]
-    set capture [$block findInst $capture_name]
-    if {$launch eq "NULL" || $capture eq "NULL" || ![shift_path_register $launch] || ![shift_path_register $capture]} {
-      continue
-    }
-    set launch_leaf [leaf_buffer $launch]
-    set capture_leaf [leaf_buffer $capture]
-    if {$launch_leaf eq "" || $capture_leaf eq ""} {
-      continue
-    }
-    if {$launch_leaf eq $capture_leaf} {
-      if {[move_to_earlier_leaf $report $capture $pins $margin before]} {
-        incr changes
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set pass_changes $changes
+    foreach miss [shift_path_misses $pins $margin] {
+      lassign $miss slack launch_name capture_name
+      set launch [$block findInst $launch_name]
+      set capture [$block findInst $capture_name]
+      if {$launch eq "NULL" || $capture eq "NULL" || ![shift_path_register $launch] || ![shift_path_register $capture]} {
+        continue
       }
-      continue
-    }
-    set candidates {}
-    set index [lsearch -exact $::clock_buffers [[$capture_leaf getMaster] getName]]
-    if {$index + 1 < [llength $::clock_buffers]} {
-      lappend candidates [list $capture_leaf [lindex $::clock_buffers [expr {$index + 1}]]]
-    }
-    set index [lsearch -exact $::clock_buffers [[$launch_leaf getMaster] getName]]
-    if {$index > 0} {
-      lappend candidates [list $launch_leaf [lindex $::clock_buffers [expr {$index - 1}]]]
-    }
-    foreach candidate $candidates {
-      lassign $candidate buffer cell
-      set old_cell [[$buffer getMaster] getName]
-      set worst_hold [sta::worst_slack_cmd min]
-      replace_cell [$buffer getName] $cell
-      set after [shift_path_hold_sum $pins $margin]
-      if {$after > $before + 0.05 && [sta::worst_slack_cmd min] >= min($worst_hold, 0.0)
-          && [sta::worst_slack_cmd max] >= min($worst_setup, 0.0)} {
-        puts $report [format "  %s %s to %s: sum %.1f ps" [$buffer getName] $old_cell $cell $after]
-        set before $after
-        incr changes
-        break
+      set launch_leaf [leaf_buffer $launch]
+      set capture_leaf [leaf_buffer $capture]
+      if {$launch_leaf eq "" || $capture_leaf eq ""} {
+        continue
       }
-      replace_cell [$buffer getName] $old_cell
+      if {$launch_leaf eq $capture_leaf} {
+        if {$move_registers && [move_to_earlier_leaf $report $capture $pins $margin before]} {
+          incr changes
+        }
+        continue
+      }
+      set candidates {}
+      set index [lsearch -exact $::clock_buffers [[$capture_leaf getMaster] getName]]
+      if {$index + 1 < [llength $::clock_buffers]} {
+        lappend candidates [list $capture_leaf [lindex $::clock_buffers [expr {$index + 1}]]]
+      }
+      set index [lsearch -exact $::clock_buffers [[$launch_leaf getMaster] getName]]
+      if {$index > 0} {
+        lappend candidates [list $launch_leaf [lindex $::clock_buffers [expr {$index - 1}]]]
+      }
+      foreach candidate $candidates {
+        lassign $candidate buffer cell
+        set old_cell [[$buffer getMaster] getName]
+        set worst_hold [sta::worst_slack_cmd min]
+        replace_cell [$buffer getName] $cell
+        set after [shift_path_hold_sum $pins $margin]
+        if {$after > $before + 0.05 && [sta::worst_slack_cmd min] >= min($worst_hold, 0.0)
+            && [sta::worst_slack_cmd max] >= min($worst_setup, 0.0)} {
+          puts $report [format "  %s %s to %s: sum %.1f ps" [$buffer getName] $old_cell $cell $after]
+          set before $after
+          incr changes
+          break
+        }
+        replace_cell [$buffer getName] $old_cell
+      }
+    }
+    if {$changes == $pass_changes} {
+      break
     }
   }
   set left [shift_path_misses $pins $margin]
   puts $report [format "shift path hops under the margin after sizing leaves %d, sum %.1f ps, %d changes" \
+    [llength $left] $before $changes]
+  foreach miss $left {
+    puts $report [format "  left %.1f ps from %s to %s" {*}$miss]
+  }
+}
+
+# A hop still under the margin takes the next larger register of the history's flavour as its launching
+# register, whose clock-to-output is slower (about 5 ps at FF from x1 to x2). The size stays only where the
+# sum of the shortfalls falls and the worst setup stays as it was or better.
+proc mend_shift_path_launches {report margin} {
+  set block [ord::get_db_block]
+  set pins [shift_path_data_pins]
+  set before [shift_path_hold_sum $pins $margin]
+  set worst_setup [sta::worst_slack_cmd max]
+  set changes 0
+  foreach miss [shift_path_misses $pins $margin] {
+    lassign $miss slack launch_name capture_name
+    set launch [$block findInst $launch_name]
+    if {$launch eq "NULL" || ![shift_path_register $launch]} {
+      continue
+    }
+    set old_cell [[$launch getMaster] getName]
+    if {![regexp {^DFFHQNx([12])(_ASAP7_75t_.*)$} $old_cell -> size suffix]} {
+      continue
+    }
+    set cell DFFHQNx[expr {$size + 1}]$suffix
+    replace_cell $launch_name $cell
+    set after [shift_path_hold_sum $pins $margin]
+    if {$after > $before + 0.05 && [sta::worst_slack_cmd max] >= min($worst_setup, 0.0)} {
+      puts $report [format "  %s %s to %s: sum %.1f ps" $launch_name $old_cell $cell $after]
+      set before $after
+      incr changes
+    } else {
+      replace_cell $launch_name $old_cell
+    }
+  }
+  set left [shift_path_misses $pins $margin]
+  puts $report [format "shift path hops under the margin after sizing launching registers %d, sum %.1f ps, %d changes" \
     [llength $left] $before $changes]
   foreach miss $left {
     puts $report [format "  left %.1f ps from %s to %s" {*}$miss]

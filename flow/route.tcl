@@ -28,7 +28,8 @@ write_timing_report $report $slow $fast_corner
 # repair on extracted wires, then routes for the nets that changed
 global_route -start_incremental
 size_shift_path_leaves $report $shift_path_leaf_slew
-mend_shift_path_leaves $report $shift_path_hold_margin
+mend_shift_path_leaves $report $shift_path_hold_margin 3
+mend_shift_path_launches $report $shift_path_hold_margin
 repair_design -slew_margin $route_slew_margin
 outside_shift_paths {repair_timing -setup -setup_margin 0}
 repair_hold_outside_shift_paths $route_hold_margin

@@ -35,6 +35,12 @@ set missing {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]] && [string match DFF* $name]} {
+    set history_master [$db findMaster [regsub {_ASAP7_75t_S?L$} $name _ASAP7_75t$history_flavour_suffix]]
+    if {$history_master eq "NULL"} {
+      puts "Error: no [regsub {_ASAP7_75t_S?L$} $name _ASAP7_75t$history_flavour_suffix] for [$inst getName]"
+      exit 1
+    }
+    $inst swapMaster $history_master
     incr kept
   } elseif {[dict exists $twins $name]} {
     swap_to_twin $inst [dict get $twins $name]
@@ -47,7 +53,7 @@ if {[llength $missing]} {
   puts "Error: [llength $missing] flops have no scan twin, the first [lindex $missing 0]"
   exit 1
 }
-puts "scan: $swapped flops swapped to their scan twins, $kept flops of shift paths kept"
+puts "scan: $swapped flops swapped to their scan twins, $kept flops of shift paths kept plain in RVT"
 global_connect
 
 write_db $results_dir/3_scan.odb

@@ -3,18 +3,25 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_masters {fakeram7_2048x39 fakeram_256x128}
 set vt_flavours {LVT SLVT}
 set cell_groups {AO INVBUF OA SEQ SIMPLE}
+# The history's registers are RVT flops, for their slower clock-to-output at the fast corner (run r20).
+# Of RVT only the sequential library is read, and only its plain flops may be chosen.
+set extra_libraries {{SEQ RVT}}
 set slow_corner SS
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set rc_script $platform_dir/setRC.tcl
 set thread_count 4
 
 # Flops without a scan twin, asynchronous flops and the cells that scan and clock gating place by hand
-# stay out of every repair.
-set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDF* *ICG* *DLL* *DHL*}
+# stay out of every repair. After the scan stage only the history's registers are plain flops, so a
+# repair that resizes one keeps it RVT.
+set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDF* *ICG* *DLL* *DHL* *DFFLQN*_ASAP7_75t_R
+  DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
+set history_flavour_suffix _R
 
 # routing layers
 set signal_layers {M2 M7}
@@ -160,6 +167,10 @@ set clock_tree_layers {M4 M7}
 set port_buffer BUFx4_ASAP7_75t_L
 set timing_corners {SS FF}
 set fast_corner FF
+# The last stage times the fast corner alone, on the sign-off's own extraction.
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+  set timing_corners $::env(FLOW_CORNERS)
+}
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_delay_buffer BUFx8_ASAP7_75t_SL
 set cts_max_skew 40
@@ -174,6 +185,9 @@ set repeater_distance 60
 set repeater_delay 25
 set cts_setup_margin 10
 set hold_margin 5
+# hold, in ps on the placement's estimates, that the history's hops are mended to at the clock tree; the
+# estimates read the worst hop within 0.5 ps of the sign-off's extraction (run r21)
+set shift_path_tree_margin 7.5
 
 # routing
 set route_thread_count 8
@@ -182,15 +196,19 @@ set route_hold_margin 10
 # slew, in percent of each limit, that the repairs after routing keep in hand for the sign-off's
 # extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r)
 set route_slew_margin 5
-# hold, in ps on the flow's extraction, that the history's hops are mended to after routing; the sign-off's
-# extraction read them up to 0.8 ps lower (run r13)
-set shift_path_hold_margin 1.5
+# hold, in ps on the flow's extraction, that the history's hops are mended to after routing: the block's
+# hold goal of 6 ps, and 1.5 ps for the sign-off's extraction, which read them up to 0.8 ps lower (run r13)
+set shift_path_hold_margin 7.5
 # clock slew, in ps at SS on the flow's extraction, to which the history's leaves are sized after routing;
 # the sign-off's limit is 60 ps at TT, and SS reads about 1.2 times TT
 set shift_path_leaf_slew 62
 # distance, in um, within which a history register may take another leaf's clock net after routing
 set shift_path_leaf_reach 15
 set droute_end_iteration 64
+# hold, in ps on the sign-off's extraction at FF, to which the last stages repair the ends outside the
+# history's hops and mend the hops at their clocks and launching registers: the block's goal of 6 ps and
+# 2 ps for the new cells' wires, which these stages can only estimate
+set eco_hold_margin 8
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set extraction_rules $platform_dir/rcx_patterns.rules
 set route_image_resolution 0.25

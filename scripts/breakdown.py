@@ -479,6 +479,7 @@ def main():
 
     masters = read_lefs([os.path.join(lef, name) for name in
                          ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                          "asap7sc7p5t_28_R_1x_220121a.lef",
                           "fakeram7_2048x39.lef", "fakeram_256x128.lef"]])
     synthesized = read_netlist(os.path.join(root, "build/synth", args.top + ".v"), masters)
     synth_units = {name: own_unit(name, synthesized) for name in synthesized}

@@ -1,12 +1,13 @@
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# typical Liberty of each threshold flavour that the flow uses
+# typical Liberty of each threshold flavour that the flow uses, RVT for the history registers alone
 set libraries {}
 foreach flavour {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] end]
   }
 }
+lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib*]] end]
 if {$argc == 0} {
   puts [join $libraries]
   exit

@@ -15,6 +15,15 @@ foreach flavour $vt_flavours {
     read_liberty $lib
   }
 }
+foreach extra $extra_libraries {
+  lassign $extra group flavour
+  set lib [lindex [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] end]
+  if {$lib eq ""} {
+    puts "clock_tree FAIL no $group $flavour Liberty at corner $corner"
+    exit 1
+  }
+  read_liberty $lib
+}
 foreach master $macro_masters {
   read_liberty $platform_dir/lib/NLDM/$master.lib
 }

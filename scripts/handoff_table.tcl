@@ -65,10 +65,12 @@ set repairs {
   groute           "global routing stage, repair on the routes"
   route            "detailed routing stage, functional hold"
   route_shift      "shift hold after routing"
-  finish           "last stage, setup repair"
+  finish           "finishing stage, setup repair"
+  eco              "last stages, func hold on the sign-off's extraction"
+  eco_shift        "last stages, shift hold on the sign-off's extraction"
   delay            "delay cells under other names"
 }
-set stage_repairs {6_1_cts tree 6_2_groute groute 6_3_route route 6_4_shift route_shift 6_final finish}
+set stage_repairs {6_1_cts tree 6_2_groute groute 6_3_route route 6_4_shift route_shift 6_5_finish finish 6_6_eco eco 6_final eco_shift}
 set counts {}
 set areas {}
 dict for {name cell} $final {

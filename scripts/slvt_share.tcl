@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
   switch -regexp -- [$master getName] {
     {_ASAP7_75t_SL$} {incr slvt}
     {_ASAP7_75t_L$} {}
+    {_ASAP7_75t_R$} {}
     default {lappend unknown [$master getName]}
   }
 }

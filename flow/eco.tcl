@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+# Last hold repair, on the sign-off's own extraction of the finished layout at the fast corner, in one
+# session a mode. The flow's extraction has read scan hops up to 8 ps better than the sign-off's (run r21),
+# which no margin of the repairs before can cover without padding thousands of ends. Nets that the session
+# of the first mode adds are not in the extraction, and the second reads them without wires.
+set stage_in $::env(FLOW_ECO_IN)
+set stage_out $::env(FLOW_ECO_OUT)
+read_db $results_dir/$stage_in.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_ECO_SDC)
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_layers -]
+read_spef $::env(FLOW_SPEF)
+
+set report [open $results_dir/$stage_out.rpt w]
+puts $report "mode [file rootname [file tail $::env(FLOW_ECO_SDC)]]"
+set cells_before [lsort [instance_names]]
+puts $report [format "before: worst hold %s %.1f ps, worst setup %.1f ps" $fast_corner \
+  [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+remove_fillers
+global_route -start_incremental
+mend_shift_path_leaves $report $eco_hold_margin 3 0
+mend_shift_path_launches $report $eco_hold_margin
+repair_hold_outside_shift_paths $eco_hold_margin
+detailed_placement
+global_route -end_incremental
+set_thread_count $route_thread_count
+detailed_route -output_drc $results_dir/${stage_out}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+set_thread_count $thread_count
+
+set new_cells {}
+foreach name [instance_names] {
+  if {[lsearch -exact -sorted $cells_before $name] < 0} {
+    lappend new_cells $name
+  }
+}
+
+set fillers {}
+foreach cell $filler_cells {
+  lappend fillers $cell [regsub {_L$} $cell _SL] [regsub {_L$} $cell _R]
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+puts $report "wiring_faults [check_wiring]"
+
+write_db $results_dir/$stage_out.odb
+write_def $results_dir/$stage_out.def
+write_verilog $results_dir/$stage_out.v
+
+set markers 0
+if {[file exists $results_dir/${stage_out}_drc.rpt]} {
+  set handle [open $results_dir/${stage_out}_drc.rpt]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+}
+puts $report [format "new_cells %d new_area_um2 %.1f drc_markers %d" [llength $new_cells] [instance_area $new_cells] $markers]
+
+# Hold cells carry the name that hold repair gives them, at every stage.
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    lappend hold_cells [$inst getName]
+  }
+}
+set cell_area [standard_cell_area]
+set hold_area [instance_area $hold_cells]
+puts $report [format "hold_cells %d hold_area_um2 %.1f standard_cell_area_um2 %.1f hold_share_pct %.2f" \
+  [llength $hold_cells] $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
+close $report
