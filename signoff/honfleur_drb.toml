@@ -65,6 +65,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Hold margin that the block keeps for timing at the top. Hold inside an ASAP7 block read 4 to 6 ps worse
+# in flat timing across a top than in the block's own timing ("closing: tool traps between a stock flow and
+# sign-off", section "asap7, at 20,000 cells and more", in the sign-off's notes). The worst hold over both
+# modes and the three corners is held to 6 ps, the upper end of that range.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.v"]
