@@ -7,8 +7,11 @@ CI_OUT ?= build/signoff/ci
 ci: ci-function place ci-flow ci-equivalence early check-floorplan
 	@echo "ci: passed"
 
+# the mutants take most of the run, so the function checks get every core of the machine
+CI_CORES ?= $(shell nproc)
+
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 $(RUN)/5_place.v: $(RUN)/5_place.odb flow/netlist.tcl
 	env $(FLOW_ENV) FLOW_STAGE_DB=$(abspath $<) FLOW_STAGE_NETLIST=$(abspath $@) \
