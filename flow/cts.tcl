@@ -16,6 +16,26 @@ set slow [lindex $timing_corners 0]
 # port buffers, so that no port meets logic directly
 set cells_before [lsort [instance_names]]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# A port's own buffer stands at its pin, also one that placement's repair put there. The hand-off views lump
+# a port's net into the pin, and with 123 um of net between scan_in[6] and its buffer the Liberty view read
+# 8 ps off the netlist (run r22).
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 # the port buffers stay through every later repair, also those that placement's repair had put there
