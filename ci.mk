@@ -2,13 +2,18 @@
 # netlist with the RTL, early sign-off on the placed layout and the floorplan targets
 CI_OUT ?= build/signoff/ci
 
-.PHONY: ci ci-function ci-equivalence
+.PHONY: ci ci-function ci-layout ci-equivalence
 
-ci: ci-function place ci-flow ci-equivalence early check-floorplan
+# The function checks took 19 of CI's 21.7 minutes alone on the machine (record r24), most of it mutants, so the
+# layout part runs beside them on the flow's threads and they take the other cores.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: passed"
 
-# the mutants take most of the run, so the function checks get every core of the machine
-CI_CORES ?= $(shell nproc)
+ci-layout:
+	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
+
+CI_CORES ?= $(shell echo $$(( $$(nproc) > $(THREADS) + 1 ? $$(nproc) - $(THREADS) : 1 )))
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
