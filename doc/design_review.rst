@@ -281,17 +281,20 @@ polarity to follow the bench's rule of one inversion a register.
        mended by moving a register, and the flow left such misses to fail at sign-off.
      - serious
      - The 240 hops between two gates go through lockup latches on the launching register's clock, which hold
-       by half a period. After routing, hops within a column that come within 1.5 ps of missing hold are mended
-       by sizing the two leaves' buffers; a miss that stays is not hidden.
-     - the route stage's report and the sign-off's hold in both modes at SS, TT and FF (run r14)
+       by half a period. At the tree and after routing, hops within a column under 7.5 ps of hold are mended by
+       sizing the two leaves' buffers, and where that runs out by a larger launching register (release 1.2);
+       the last stages repeat this on the sign-off's extraction to 8 ps. A miss that stays is not hidden.
+     - the tree and route stages' reports, the last stages' reports and the sign-off's hold in both modes at
+       SS, TT and FF (run r14; release 1.2, runs r21 and r22)
    * - H3
      - A hop within a column holds by about 5 ps at the fast corner, the history's inputs are left out of every
        repair of hold, setup repair could swap a history register to SLVT, and the flow looks at FF and
        placement estimates only.
      - serious
      - The sign-off times every hop in both modes at all three corners with its own extraction; the route stage
-       mends to a margin on extracted wires; the history registers stay LVT in the layout (counted in r14).
-     - sign-off ``slack``; ``make history-hops`` on the final layout (run r14)
+       mends to a margin on extracted wires. Since release 1.2 the history registers are RVT flops, and the
+       repairs may choose no other flop for them (LVT in r14, RVT in r22).
+     - sign-off ``slack``; ``make history-hops`` on the final layout (runs r14 and r22)
    * - H4
      - The floorplan counted the history's plain flops at their scan twins' area, about 1,120 um2 too much, so
        the starting utilization would fall to about 50.7%.
@@ -345,3 +348,71 @@ polarity to follow the bench's rule of one inversion a register.
      - minor
      - Rewritten from run r14.
      - reading of the documents
+
+Review of release 1.2
+---------------------
+
+Release 1.2 changed the history's registers to RVT flops and the flow's mending of its hops, and added two last
+layout stages that repair hold on the sign-off's extraction (records r20 and r21). The RTL and the clock tree's
+structure (gates, leaves, latches) were not changed. The plan was reviewed against the requirements by a review
+that had no part in the change and read the requirements and the plan alone. These rows are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The shift session of the last stages may size leaves and registers again after the func session, and
+       nothing in the flow times func after it, so a change for shift could undo func.
+     - serious
+     - The hops are the same paths in both modes, so the shift session finds none left to mend (its report
+       gives 0 changes); the sign-off times both modes at SS, TT and FF on the final layout after both sessions.
+     - the last stages' reports and the sign-off's ``slack`` (runs r21, r23)
+   * - V2
+     - The last stages read an extraction that a sign-off run made, so a fresh build could pick up a stale file
+       or fail to rebuild the layout.
+     - serious
+     - The extraction is a rule of the Makefile on the finished layout of the same build, remade whenever that
+       layout changes; a build starts with an empty folder.
+     - a fresh clone of the release commit rebuilt the same routed DEF (run r24)
+   * - V3
+     - The plan gave 4.8 ps in LVT plus about 4 ps from RVT, which cannot make hops of 10 to 12 ps.
+     - minor
+     - The RVT hold time is also up to 2 ps shorter on the sign-off's extraction; the plan gives the measured
+       spread of the hops.
+     - ``scripts/hold_paths.py`` histogram (run r21, trial t21e)
+   * - V4
+     - A larger launching register may not be slower, and a hop that no step mends has no planned outcome.
+     - serious
+     - By the kit's Liberty at FF the RVT ``DFFHQNx2`` is 5 ps slower from clock to output than ``x1``, and a size
+       stays only where the hops' sum of shortfalls falls. A hop that no step mends is reported and fails the
+       sign-off's hold goal; it is not padded.
+     - the tree, route and last stages' reports (runs r21, r23)
+   * - V5
+     - Nothing keeps the history's registers RVT, and the setup of the paths out of the head and into the tails
+       at SS has no budget.
+     - minor
+     - After the scan stage the repairs may choose only RVT plain flops; the Budgets table gives the two paths.
+     - count of the history's cells by master and the sign-off's setup at SS (run r23)
+   * - V6
+     - The hold goal of 6 ps was not in the plan, and it was not said what measures it.
+     - minor
+     - The plan's Budgets table gives it once; the sign-off's ``goals`` check measures ``hold_slack_ns`` over both
+       modes and the three corners.
+     - sign-off ``goals`` (run r23)
+   * - V7
+     - Repairing other ends to 8 ps could spend the hold-cell budget near the macros.
+     - minor
+     - The last stages add a handful of cells; the share is counted with every stage.
+     - own hold-cell share (run r23)
+   * - V8
+     - A chip team that times the block flat could pad the history's hops, and the abstract views cannot show
+       their margins.
+     - note
+     - The integration notes give the hops' margins at each corner and ask that no hold cell be put on them.
+     - reading of the integration notes

@@ -3,8 +3,7 @@ Integration notes
 
 These notes are for the chip team that places 24 ``honfleur_drb`` slices between the search block and the link
 formatters. The block is flat, holds 12 SRAM macros, and is closed for setup and hold in functional and scan shift
-modes at SS, TT and FF. Figures below are from run r14, a clean build of the layout that release 1.1 hands over;
-run r16 built it again from the landed commits and gave the same figures, tables and picture.
+modes at SS, TT and FF. Figures below are from run r23, a clean build of the layout that release 1.2 hands over.
 
 Outline
 -------
@@ -35,7 +34,7 @@ Pins
 
 Every signal pin is on M4 to M7 at the die edge. Positions run along the edge from the die's lower left corner,
 x on the north edge and y on the west and east edges. The table is printed by ``make pin-table`` from the routed
-layout of run r14.
+layout of run r23.
 
 =====  ====================  =====  =====  ====================
 side   port                  pins   layer  position (um)
@@ -90,8 +89,8 @@ VSS    y = 129.6 um (three quarters)  the same x
 =====  =============================  =============================================
 
 Each bump is a 16 um pad on M9 that meets every strap of its net under it. With the macros at 4.5 mW per ring
-bank and 3 mW per tap macro and the cells at the workload's activity, the drop was 2.37% on VDD (16.6 mV) and
-1.76% on VSS in run r14, against 3% for the block alone. The block takes the whole 3%: where the chip's own grid drops too,
+bank and 3 mW per tap macro and the cells at the workload's activity, the drop was 1.58% on VDD (11.0 mV) and
+1.58% on VSS (11.1 mV) in run r23, against 3% for the block alone. The block takes the whole 3%: where the chip's own grid drops too,
 the two add, and the chip must share the limit out between the levels.
 
 Clocks
@@ -113,18 +112,18 @@ and the chip must deliver the two clocks to the ports with the skew that it budg
 synchronizers in the output FIFO.
 
 Clock insertion and skew inside the block, from the port to the registers, with the sign-off's extraction of run
-r14 (the port's driving cell left out):
+r23 (the port's driving cell left out):
 
 =========  ===========================  ===========================  ===========================
 clock      SS insertion / skew (ps)     TT insertion / skew (ps)     FF insertion / skew (ps)
 =========  ===========================  ===========================  ===========================
-core_clk   258.7 / 37.0                 205.5 / 30.2                 177.7 / 26.4
-ing_clk    253.2 / 18.8                 201.7 / 19.7                 175.2 / 21.0
-out_clk    127.3 / 9.5                  97.6 / 8.4                   81.6 / 8.0
+core_clk   244.9 / 37.6                 188.0 / 31.1                 158.2 / 27.9
+ing_clk    282.8 / 27.6                 220.6 / 22.0                 188.0 / 19.3
+out_clk    85.3 / 13.5                  65.3 / 9.8                   54.6 / 7.7
 =========  ===========================  ===========================  ===========================
 
-Between ``core_clk`` and ``ing_clk`` at the crossing registers the skew is 26.5 ps at SS, 19.3 ps at TT and
-17.4 ps at FF. The chip balances ``core_clk`` and ``ing_clk`` to arrive at the ports together. ``out_clk`` needs
+Between ``core_clk`` and ``ing_clk`` at the crossing registers the skew is 62.5 ps at SS, 49.3 ps at TT and
+43.6 ps at FF, ``ing_clk`` arriving later (release 1.1: 26.5, 19.3 and 17.4 ps). The chip balances ``core_clk`` and ``ing_clk`` to arrive at the ports together. ``out_clk`` needs
 no balance against them.
 
 Port budgets
@@ -134,15 +133,15 @@ The specification's port budgets count from the mean arrival of the port's clock
 that the chip's clock tree and the block's are budgeted apart. In the hand-off constraints each budget is
 written as a number: the clock's arrival at the block's register nearest the tree's mean arrival is added to the
 budget, and a comment names that register. A late input budget takes the late arrival, an early one the early
-arrival; an output's late budget counts from the early arrival and its early budget from the late one. Run r14
+arrival; an output's late budget counts from the early arrival and its early budget from the late one. Run r23
 gave these arrivals, with the port's driving cell:
 
 =========  =================  =================  =================
 clock      SS early / late    TT early / late    FF early / late
 =========  =================  =================  =================
-core_clk   226.8 / 268.7      180.2 / 211.9      155.3 / 182.5
-ing_clk    229.5 / 262.5      178.6 / 203.7      151.3 / 173.1
-out_clk    135.1 / 155.5      103.2 / 118.4      85.5 / 97.9
+core_clk   227.8 / 268.9      174.7 / 204.7      147.4 / 169.6
+ing_clk    249.9 / 286.8      194.1 / 222.1      164.2 / 188.1
+out_clk    100.4 / 118.7      76.3 / 89.5        63.4 / 73.7
 =========  =================  =================  =================
 
 In shift mode the three tester clocks use the same registers.
@@ -226,41 +225,57 @@ driving cell.
 Timing and hold cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's extraction of run r14, each mode and corner timed alone under the block's own constraints (ps):
+The sign-off's extraction of run r23, each mode and corner timed alone under the hand-off constraints (ps). The
+setup figure at TT rests on a path through an SRAM and is an estimate:
 
 =====  ======  =========  =========  =============  ========  ========  ============
 mode   corner  setup WNS  setup TNS  setup failing  hold WNS  hold TNS  hold failing
 =====  ======  =========  =========  =============  ========  ========  ============
-func   SS      73.9       0.0        0              14.7      0.0       0
-func   TT      234.2      0.0        0              6.5       0.0       0
-func   FF      261.9      0.0        0              0.3       0.0       0
-shift  SS      821.4      0.0        0              14.7      0.0       0
-shift  TT      842.1      0.0        0              6.5       0.0       0
-shift  FF      852.3      0.0        0              0.3       0.0       0
+func   SS      83.2       0.0        0              26.0      0.0       0
+func   TT      230.3      0.0        0              16.0      0.0       0
+func   FF      277.0      0.0        0              7.4       0.0       0
+shift  SS      824.1      0.0        0              26.0      0.0       0
+shift  TT      843.6      0.0        0              16.0      0.0       0
+shift  FF      853.4      0.0        0              7.4       0.0       0
 =====  ======  =========  =========  =============  ========  ========  ============
 
-Hold buffers and delay cells in the final layout, by the repair that inserted them, against 11,061.5 um2 of
+The sign-off, under the block's own constraints, reads the worst hold at +8.0 ps at FF, +16.0 ps at TT and
++26.0 ps at SS in both modes, and holds it to the block's goal of 6 ps.
+
+Hold buffers and delay cells in the final layout, by the repair that inserted them, against 11,058.4 um2 of
 standard cells (the specification allows 8%):
 
-==========================================  =====  ==========  =========
-repair                                      cells  area (um2)  share (%)
-==========================================  =====  ==========  =========
-clock tree stage, repair after the tree     13     1.0         0.01
-scan order stage, shift hold                493    40.2        0.36
-scan order stage, functional hold           7      0.5         0.00
-global routing stage, repair on the routes  28     1.7         0.02
-detailed routing stage, functional hold     955    55.9        0.51
-shift hold after routing                    10     0.6         0.01
-last stage, setup repair                    0      0.0         0.00
-delay cells under other names               510    29.7        0.27
-total                                       2016   129.7       1.17
-==========================================  =====  ==========  =========
+====================================================  =====  ==========  =========
+repair                                                cells  area (um2)  share (%)
+====================================================  =====  ==========  =========
+clock tree stage, repair after the tree               0      0.0         0.00
+scan order stage, shift hold                          374    30.9        0.28
+scan order stage, functional hold                     0      0.0         0.00
+global routing stage, repair on the routes            34     2.1         0.02
+detailed routing stage, functional hold               890    52.0        0.47
+shift hold after routing                              11     0.7         0.01
+finishing stage, setup repair                         0      0.0         0.00
+last stages, func hold on the sign-off's extraction   1      0.1         0.00
+last stages, shift hold on the sign-off's extraction  0      0.0         0.00
+delay cells under other names                         525    30.6        0.28
+total                                                 1835   116.4       1.05
+====================================================  =====  ==========  =========
 
-The repairs after the tree and on the global routes are setup repairs, which also buffer short paths. Delay cells
-under other names are HB delay cells that a setup or slew repair placed. No hold cell drives a register of the
-filter's history array: its hops hold by their registers' own delay, and the worst of them sets the hold
-figures at TT and FF above, +0.3 ps at FF, which leaves less than the 4 to 6 ps by which hold inside a block has
-been seen to read worse in flat timing at a top. The chip team should time the block flat once.
+The repairs on the global routes are setup repairs, which also buffer short paths. Delay cells under other
+names are HB delay cells that a setup or slew repair placed. The last two stages repair hold on the sign-off's
+own extraction at FF, one mode a session, to 8 ps.
+
+No hold cell drives a register of the filter's history array. Its 15,120 hops within columns are wires from a
+register's output to the next register's data input, and hold by the registers' own delay: the registers are
+RVT flops (a few of them larger, where a hop needed more), and the leaves of a column are sized so that a leaf
+nearer the head is clocked no later than the one that launches into it. On the sign-off's extraction of run r23
+the worst hop holds by +7.96 ps at FF, and most by 10 to 13 ps. The block thus keeps the 4 to 6 ps by which
+hold inside an ASAP7 block read worse in flat timing across a top than in the block's own timing ("closing:
+tool traps between a stock flow and sign-off", section "asap7, at 20,000 cells and more", in the sign-off's
+notes; measured at another top, not on this block). Flat timing at the top should show the hops positive; if
+it shows one negative, the cause is the top's clock into the block, and it must be mended there: no hold cell
+may go on a hop, since every hop is also a scan shift path, and the views cannot show the hops, which lie inside
+the block.
 
 Read-back
 ~~~~~~~~~
@@ -269,7 +284,9 @@ Read-back
 sides, obstructions, supply pins, and in the GDS every placed cell), the netlist with each corner's SPEF (every
 loaded net annotated), and each mode and corner's Liberty view as the model of the block under that mode and
 corner's hand-off constraints, against the netlist with its parasitics under the same constraints. The Liberty
-views agree within 4.9 ps in run r14 (``scan_in[6]`` setup, shift at TT), against a tolerance of 7 ps.
+views agree within 4.4 ps in run r23 (``out_credit_ready`` setup, func and shift at TT), against a tolerance of
+7 ps. Each port's own buffer stands at its pin, so that a port's net is short: a view lumps that net into the
+pin, and with 123 um of net on ``scan_in[6]`` the view read 8 ps off the netlist (run r22).
 
 Known limits
 ~~~~~~~~~~~~

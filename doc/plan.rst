@@ -180,25 +180,35 @@ SRAM read                   240 ps clock-to-output as derated, budgeted at 305 p
 ring decode, guard,         one core cycle each, after a register
 accumulator
 clock                       insertion at most 350 ps and skew at most 80 ps in each domain
+hold                        at least 6 ps over both modes at SS, TT and FF on the sign-off's extraction, the
+                            block's own goal, which leaves the 4 to 6 ps by which hold inside an ASAP7 block
+                            read worse in flat timing across a top ("closing: tool traps between a stock flow
+                            and sign-off", section "asap7, at 20,000 cells and more", in the sign-off's notes)
+history paths at SS         a head register into the tail latch of the column 16 further on, and a tail latch
+                            into stage 63, each within one core period with the RVT registers' slower
+                            clock-to-output (at least 180 ps of setup slack in run r23)
 hold cells                  at most 8% of standard-cell area
 static drop                 3% of the supply on each rail
 scan                        16 chains within 10% of each other, a lockup latch at each change of clock domain
-threshold voltage           LVT throughout, SLVT where a path needs it (at most 25% of instances)
+threshold voltage           LVT throughout, SLVT where a path needs it (at most 25% of instances), RVT for the
+                            history's registers
 ==========================  ===================================================================================
 
 The history array holds 64 x 15 x 16 = 15,360 registers in 240 columns, column c being bit c of every stage, and
-every column moves one stage towards the head at each channel visit. Its registers are ``DFFHQNx1``, whose only
-output is inverted: odd stages hold their channel's samples and even stages the complement, so that each
+every column moves one stage towards the head at each channel visit. Its registers are RVT ``DFFHQNx1``, whose
+only output is inverted: odd stages hold their channel's samples and even stages the complement, so that each
 register's output drives the next register's data input directly, with no inverter between them. Each column
 has a clock gate of its own, all on one enable. The tree builder's leaf clusters hold up to 64 registers within
-80 um, and where the tree still spreads a column over several leaves, the column goes back on the leaf that
-holds most of it, with a buffer sized for 64 registers; the 15,120 hops within the columns then have both
-registers on one leaf and see no skew but the wire's. Such a hop holds at the fast corner by the register's
-clock-to-output less its hold time and the 10 ps of hold uncertainty, a few ps (run r13), less than the margin
-that the repairs of hold keep in hand elsewhere, so the repairs leave the history's data inputs out. A hop that
-still misses hold after the tree is mended at its cause, the skew between its registers' clocks, by giving one of
-its registers the other's clock net, and is not padded; what no move mends stays a miss for the sign-off to
-show.
+80 um, so most hops within a column have both registers on one leaf and see no skew but the wire's. Such a hop
+holds at the fast corner by the register's clock-to-output less its hold time and the 10 ps of hold
+uncertainty. In LVT that left 4.8 ps before any skew, and the leaf wires took the rest (run r20). On the
+sign-off's extraction the RVT register's clock-to-output is about 4 ps slower at FF and its hold time up to 2 ps
+shorter, which puts 13,885 of the 15,120 hops within columns at 10 to 13 ps (run r21, trial t21e). The repairs of hold leave the history's data inputs out, and a hop under the margin of 7.5 ps is
+mended at its cause, the skew between its registers' clocks: the buffers of a column's split leaves are sized
+against each other, so that a leaf nearer the head is clocked no later than the one that launches into it, a
+register takes another's clock net, and where that runs out the hop's launching register takes the next larger
+RVT flop. No hop is padded. The last two stages read the sign-off's own extraction at FF and repeat this, with
+the other ends' hold repair, to 8 ps.
 
 The 240 hops into the column tails, from the head of column c - 16 or, for the first sample, from the sample
 register, join the clocks of two gates, whose separate branches would cost those few ps. Each tail input

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
 ``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
-Area is standard-cell area without macros. A figure that the record does not give is marked n/r. The trials of
+Area is standard-cell area without macros: the sign-off's figure for a whole sign-off, and the flow's own count,
+which takes in more cells, for trials. A figure that the record does not give is marked n/r. The trials of
 record r13 (t12a to t12r) give, where they reached the sign-off's slack check ("GDS, slack"), that check's
 slack, and otherwise the flow's setup after the tree's repair or at the end and the worst hold of the history's
 hops at the clock tree before any repair of hold; their area is at the last stage reached. Overflow is that of
@@ -48,4 +49,13 @@ r16    Release 1.1, landed build   GDS, sign-off       +76.9    0        +0.3   
 r17    Release 1.1 checkout        GDS, sign-off       +76.9    0        +0.3      1         0      11,062
 r18    Scan order check            release run, FAIL   +76.9    0        +0.3      1         0      11,062
 r19    Scan order fault mended     release run         +76.9    0        +0.3      1         0      11,062
+r20    Hold cause (release 1.1)    reports of r17      +76.9    0        +0.3      1         0      11,062
+t21a   Hold trials (r21)           GDS, slack          +69.8    0        +2.6      n/r       0      11,509
+t21b   Hold trials (r21)           GDS, slack          +64.5    0        +3.4      1         0      11,507
+t21c   Hold trials (r21)           GDS                 n/r      n/r      n/r       1         0      11,511
+t21d   Hold trials (r21)           GDS, slack          +59.3    0        +6.6      4         0      11,512
+t21e   Hold trials (r21)           GDS, slack          +59.3    0        +8.0      4         0      11,512
+r22    Release 1.2 flow, clean     read-back, FAIL     +59.3    0        +8.0      4         0      11,085
+t22a   Port buffers at pins (r22)  read-back, slack    +83.4    0        +8.0      3         0      11,486
+r23    Release 1.2, clean build    GDS, sign-off       +83.4    0        +8.0      3         0      11,058
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========

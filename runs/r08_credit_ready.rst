@@ -33,8 +33,10 @@ Layout
 
 The new port and its flop moved the placement, and the 6 ps hold margin of the last routing repair left less than
 before at the sign-off's fast corner. Run r08 (margin 6 ps) passed with shift hold at FF of +1.0 ps after the
-sign-off's extraction. That is a pass, but inside the 4 to 6 ps by which hold inside a block has been seen to come
-out worse in flat timing at a top. Run r09 raised the margin to 10 ps (commit f044489).
+sign-off's extraction. That is a pass, but inside the 4 to 6 ps by which hold inside an ASAP7 block read worse in
+flat timing across a top than in the block's own timing ("closing: tool traps between a stock flow and sign-off", section "asap7, at 20,000 cells and more", in the
+sign-off's notes; the figure was measured at another top and not on this block). Run r09 raised the margin to 10 ps
+(commit f044489).
 
 =============================  =============  =============
 figure                         r08            r09

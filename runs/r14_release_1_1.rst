@@ -85,8 +85,9 @@ column tails, and no hop misses hold at FF on the flow's estimate.
 
 The hold slack at FF, +0.3 ps, is a hop within a column of the history array (stage 40 to 39 of column 9), where
 both registers hang on one leaf: what is left is the skew along the leaf's wire. It passes, but it is less than
-the 4 to 6 ps by which hold inside a block has been seen to read worse in flat timing at a top, and the
-integration notes say so.
+the 4 to 6 ps by which hold inside an ASAP7 block read worse in flat timing across a top than in the block's
+own timing ("closing: tool traps between a stock flow and sign-off", section "asap7, at 20,000 cells and more", in the
+sign-off's notes; the figure was measured at another top and not on this block), and the integration notes say so.
 
 Own checks on the same layout: chains of 1,615 to 1,616 flops traced (0.06%), starting utilization 52.00%,
 hold-cell share 1.17%, SLVT share 10.81%, skew and insertion within their limits in every domain at SS, TT and
