@@ -58,4 +58,5 @@ t21e   Hold trials (r21)           GDS, slack          +59.3    0        +8.0   
 r22    Release 1.2 flow, clean     read-back, FAIL     +59.3    0        +8.0      4         0      11,085
 t22a   Port buffers at pins (r22)  read-back, slack    +83.4    0        +8.0      3         0      11,486
 r23    Release 1.2, clean build    GDS, sign-off       +83.4    0        +8.0      3         0      11,058
+r24    Release 1.2 checkout        GDS, sign-off       +83.4    0        +8.0      3         0      11,058
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========

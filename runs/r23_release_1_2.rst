@@ -48,8 +48,9 @@ ones launching registers of hops that needed more; no hold cell drives one of th
 hold cell in func and none in shift. The 15 delay cells that the breakdown lists on the history's data inputs are
 repeaters of setup repair on the latches' wires to the column tails.
 
-The sign-off's equivalence check proved every output, register and macro input of the final netlist equal to
-the synthesized one, with none left to random cycles. The project's own equivalence step proved the hand-off
+The sign-off's ``equiv`` check proved every output, register and macro input of the final netlist equal to
+the synthesized one. Its ``rtl`` check, as in release 1.1, rests 679 of 79,080 compare points (bits of the
+filter's multiplier products) on 20,000 random cycles rather than a proof. The project's own equivalence step proved the hand-off
 netlist equal to the RTL.
 
 Own checks: chains of 1,615 to 1,616 flops traced (0.06%), starting utilization 52.00%, hold-cell share 1.05%,
