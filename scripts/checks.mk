@@ -28,7 +28,8 @@ SIGNOFF_LAYOUT ?= build/signoff/$(OWN_TOP)/layout/final.def
 SIGNOFF_PARASITICS ?= build/signoff/$(OWN_TOP)/parasitics
 SIGNOFF_SPEF ?= $(SIGNOFF_PARASITICS)/CORNER.spef
 
-OWN_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OWN_DESIGN ?= design.json
+OWN_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(OWN_DESIGN)"))["files"]))')
 OWN_MACRO_MODELS = tb/macros/fakeram7_2048x39.v tb/macros/fakeram_256x128.v
 OWN_CELLS = $(OWN_DIR)/cells/asap7_cells.v
 OWN_NETLIST = $(OWN_DIR)/netlist/$(basename $(notdir $(OWN_LAYOUT))).v

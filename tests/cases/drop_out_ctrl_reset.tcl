@@ -1,4 +1,4 @@
-set source rtl/out_link.sv
+set source [expr {$argc ? [lindex $argv 0] : "rtl/out_link.sv"}]
 set handle [open $source]
 set text [read $handle]
 close $handle
