@@ -290,9 +290,15 @@ gives output sample y_c(t_c + m) of every channel, for both polarizations:
 
 where x_c is channel c's complex input of one polarization, h_k the channel's tap k in the capture's set, and the
 product is complex. The sum is exact (25 bits). Each of its I and Q parts is then requantized with the channel's
-scale S_c:
+scale S_c, rounding half to even:
 
-    q = saturate to [-128, 127] of floor((sum x S_c + 32768) / 65536)
+    r = floor((sum x S_c + 32768) / 65536)
+
+    q = saturate to [-128, 127] of (r - 1 if (sum x S_c) mod 65536 = 32768 and r is odd, else r)
+
+A product whose remainder (sum x S_c) mod 65536, taken as 0 to 65535, is exactly 32768 is a tie. It lies halfway
+between r - 1 and r and goes to the even one of the two. Every other product rounds to the nearer step. The
+release 1.2 database rounds every tie up, so its q is the saturated r.
 
 A visit of a sample that is not yet written (t_c - 15 + n > newest) waits until it is. A visit also waits for room
 in the output queue. Waiting changes no value. Without waits a step takes 256 core cycles, 1.758 times the
