@@ -25,8 +25,10 @@ endef
 .PHONY: views handoff handoff-views handoff-figures read-back signoff signoff-run equivalence-final pin-table
 
 # side outputs of the clock tree and scan order stages
+ifneq ($(RUN),$(ECO_RUN))
 $(RUN)/scan_chains.txt: $(RUN)/6_1_reorder.odb ;
 $(RUN)/hold_cells_shift.txt $(RUN)/hold_cells_reorder.txt: $(RUN)/6_1_reorder.odb ;
+endif
 
 $(HANDOFF)/$(TOP).odb: $(FINAL_DB)
 	@mkdir -p $(HANDOFF)
@@ -46,8 +48,9 @@ $(HANDOFF)/$(TOP).v: $(FINAL_DB) flow/netlist.tcl flow/load.tcl flow/settings.tc
 # The parasitics handed over are the sign-off's extraction of this layout, so that views, figures and
 # sign-off agree. They come from the last sign-off run where it read this layout's DEF, and else from
 # a run of the sign-off's extraction alone.
-SIGNOFF_OUT = build/signoff/$(TOP)
-PARASITICS_OUT = build/signoff/$(TOP).parasitics
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+PARASITICS_OUT ?= $(SIGNOFF_OUT).parasitics
 same_layout = python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
   digest = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
   sys.exit(report.get("inputs", {}).get(sys.argv[2]) != digest)' $(1)/report.json $(RUN)/6_final.def 2>/dev/null
@@ -60,7 +63,7 @@ $(HANDOFF)/$(TOP)_%.spef: $(FINAL_DB)
 	  source=$(PARASITICS_OUT); \
 	  if ! { $(call same_layout,$(PARASITICS_OUT)) && test -f $(PARASITICS_OUT)/parasitics/$*.spef; }; then \
 	    echo "extraction of $(RUN) by the sign-off"; \
-	    signoff run signoff/$(TOP).toml -D layout=$(RUN) --only parasitics --out $(PARASITICS_OUT) \
+	    signoff run $(SIGNOFF_CONFIG) -D layout=$(RUN) --only parasitics --out $(PARASITICS_OUT) \
 	      > $(PARASITICS_OUT).log 2>&1 || { tail -5 $(PARASITICS_OUT).log; exit 1; }; \
 	  fi; \
 	fi; \
@@ -168,8 +171,10 @@ read-back:
 
 # Every step runs, even after one has failed, and the run fails if any did. Each step is a make of
 # its own, so that make -n lists the steps' commands without running the sign-off. The hand-off's
-# figures come from the sign-off's extraction, so the hand-off follows the sign-off run.
-SIGNOFF_STEPS = synth gds equivalence-final signoff-run handoff read-back own-checks
+# figures come from the sign-off's extraction, so the hand-off follows the sign-off run. Release 1.2 is
+# built and signed off first, and release 1.3 is then made from its routed layout and signed off.
+SIGNOFF_STEPS = synth gds equivalence-final signoff-run handoff read-back own-checks \
+  eco-synth eco-gds eco-scan-chains eco-equivalence eco-signoff-run eco-handoff eco-read-back eco-own-checks
 
 signoff:
 	@status=0; results=""; \
@@ -181,8 +186,10 @@ signoff:
 	  fi; \
 	done; \
 	echo; echo "signoff summary"; \
-	for result in $$results; do echo "$$result" | awk -F: '{ printf "  %-12s %s\n", $$1, $$2 }'; done; \
-	test ! -f $(SIGNOFF_OUT).log || echo "  verdict      $$(tail -1 $(SIGNOFF_OUT).log)"; \
+	for result in $$results; do echo "$$result" | awk -F: '{ printf "  %-16s %s\n", $$1, $$2 }'; done; \
+	for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; do \
+	  test -f $$log && echo "  verdict          $$(tail -1 $$log)" || { echo "  verdict          none in $$log"; status=1; }; \
+	done; \
 	exit $$status
 
 # the hand-off netlist proved equal to the RTL
@@ -193,7 +200,7 @@ equivalence-final: $(HANDOFF)/$(TOP).v
 # figures of runs/signoff.csv.
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/$(TOP).toml -D layout=$(RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
 
 # the pin table of the integration notes, from the routed layout
