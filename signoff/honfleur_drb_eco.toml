@@ -46,26 +46,31 @@ max = 184
 
 # bugs planted in the new logic of the patched requantizer, which the patched bench's run of ties must catch
 [[fault]]
+name = "requantizer_half_up"
 patch = "tests/cases/requantizer_half_up.patch"
 fails = "bench"
 release = true
 
 [[fault]]
+name = "requantizer_low_byte_stuck"
 patch = "tests/cases/requantizer_low_byte_stuck.patch"
 fails = "bench"
 release = true
 
 [[fault]]
+name = "requantizer_tie_byte_short"
 patch = "tests/cases/requantizer_tie_byte_short.patch"
 fails = "bench"
 release = true
 
 [[fault]]
+name = "requantizer_even_negative_only"
 patch = "tests/cases/requantizer_even_negative_only.patch"
 fails = "bench"
 release = true
 
 [[fault]]
+name = "requantizer_tie_after_saturation"
 patch = "tests/cases/requantizer_tie_after_saturation.patch"
 fails = "bench"
 release = true
