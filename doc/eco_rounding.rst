@@ -168,9 +168,9 @@ input of the register after the new one) is estimated at the fast corner on the 
 the flow's parasitics and the sign-off's extraction, which read scan hops up to 8 ps better in the flow than in
 the sign-off (run r21). No other end of the design is repaired.
 
-The taps load the operand select, the scale registers and the product registers. On trial t2 the design's worst
-setup path, from ``scale[10]`` to ``product_high[31]`` through the multiplier, fell from 83.4 to 82.2 ps at SS,
-while the new cone kept over 370 ps (run r26).
+The taps load the operand select, the scale registers and the product registers. On trial t2 the path from
+``scale[10]`` to ``product_high[31]`` through the multiplier fell from 85.3 to 82.2 ps at SS and became the
+design's worst (83.4 ps in release 1.2), while the new cone kept over 370 ps (run r26).
 
 Sign-off
 --------
