@@ -5,7 +5,9 @@ CI_OUT ?= build/signoff/ci
 .PHONY: ci ci-function ci-layout ci-equivalence
 
 # The function checks took 19 of CI's 21.7 minutes alone on the machine (record r24), most of it mutants, so the
-# layout part runs beside them on the flow's threads and they take the other cores.
+# layout part runs beside them. With the mutants on the cores that the layout part leaves, CI took 20.4 minutes
+# (record r27), over its budget of 20, so the mutants take every core and share them with the layout part for its
+# first minutes.
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: passed"
@@ -13,7 +15,7 @@ ci:
 ci-layout:
 	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
 
-CI_CORES ?= $(shell echo $$(( $$(nproc) > $(THREADS) + 1 ? $$(nproc) - $(THREADS) : 1 )))
+CI_CORES ?= $(shell nproc)
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
