@@ -416,3 +416,114 @@ that had no part in the change and read the requirements and the plan alone. The
      - note
      - The integration notes give the hops' margins at each corner and ask that no hold cell be put on them.
      - reading of the integration notes
+
+Review of release 1.3
+---------------------
+
+Release 1.3 makes the requantizer round half to even by an ECO on release 1.2's routed layout, with one new
+register (``low_byte_zero``) and 54 cells of logic. The RTL patch, the ECO script, the ECO's sign-off
+configuration and the trial layout t2 (run r26) were reviewed against the requirements, the specification and the
+ECO's plan by a review that had no part in the change. The cone's gate equations were evaluated from t2's netlist
+against the specification's formula: ``low_byte_zero``'s input over every operand and scale low byte with both
+selects (131,072 patterns), ``quotient[0]``'s input over every value of ``product_low[16:8]``,
+``product_high[8:0]`` and the flag (524,288 patterns), and the saturated level over 39,458 sums and scales with
+10,030 ties. None differed, and release 1.2's netlist matched rounding half up on the same sums. That evaluation
+was a script outside the repository. These rows are the review's findings, with the fixes that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Ties of both signs at S_c = 0x8000: sums 3, 5, -1, -3 and -5 (1.5, 2.5, -0.5, -1.5 and -2.5 steps) must
+       give 2, 2, 0, -2 and -2, where release 1.2 gives 2, 3, 0, -1 and -2. Ties at other scales: sum 6 at 0xC000
+       (4.5 steps, to 4) and sum -640 at the reset scale 0x0100 (-2.5 steps, to -2).
+     - none
+     - none needed. A tie clears bit 0 of ``rounded[39:16]``, which is the odd upper neighbour on both signs.
+     - bench run ``+test=random,ties`` (416 to 492 ties of each sign and neighbour); the fault
+       ``requantizer_even_negative_only``
+   * - E2
+     - Ties at the saturation edges: +126.5 must give 126, +127.5 127 after saturation, -127.5 -128 and -128.5
+       -128. The filter's sums lie in [-8388480, 8388608], so neither the 32-bit product registers nor the 24-bit
+       quotient wraps.
+     - none
+     - none needed. The tie test reads only bits 15:0 of the sum, which no wrap changes, and saturation follows
+       the quotient as before.
+     - run r25's model; bench run ``+test=random,ties`` (64 ties at each edge); the fault
+       ``requantizer_tie_after_saturation``
+   * - E3
+     - The operand taps take the OAI22 that reads ``sum_i[k]`` and ``sum_q[k]``, and the script does not check
+       its output's polarity. The scale and product taps assume that every register keeps the RTL's polarity.
+     - none
+     - none needed. The OAI22 reads the registers' inverted outputs, so its output is the true operand bit.
+     - the project's equivalence check and the sign-off's ``equiv`` and ``rtl`` on the ECO's layout (runs r26,
+       r27)
+   * - E4
+     - Chain 8 grows from 1,615 registers to 1,616. Every register inverts, so ``scan_out[8]`` now returns its
+       input uninverted where release 1.2's returned it inverted, and patterns made for release 1.2 fail on
+       chain 8. ``eco-scan-chains`` passed on any difference in the order file.
+     - minor
+     - The ECO's plan and the integration notes give chain 8's length and polarity and say that its patterns must
+       be made again. ``eco-scan-chains`` now passes only on the new register's line and its chain's length.
+     - ``eco-scan-chains`` (failed on a bad order file, run r26); own scan shift and scan order checks on the
+       ECO's layout (run r27)
+   * - E5
+     - Hold of the new ends against the 6 ps goal, on the sign-off's extraction at FF (SS): ``half_q[13]`` scan
+       input 20.1 ps (45.7 ps), ``low_byte_zero`` data 32.9 ps (84.3 ps) and scan input 42.5 ps (95.5 ps),
+       ``quotient[0]`` data 52.8 ps (118.4 ps). The design's worst hold stays 8.0 ps, on the history's hops.
+     - none
+     - none needed
+     - the ECO report and the sign-off's ``slack`` (runs r26, r27)
+   * - E6
+     - The taps load the operand select, the scale registers and the product registers, which the plan did not
+       count. The path from ``scale[10]`` to ``product_high[31]`` falls from 85.3 to 82.2 ps and becomes the
+       design's worst (83.4 ps in release 1.2).
+     - minor
+     - The plan and record r26 give the cost.
+     - the sign-off's ``slack`` (runs r26, r27)
+   * - E7
+     - The new register is a 21st sink on the requantizer's clock leaf, whose wire is routed again. The clock
+       reaches its sinks 1.0 ps later at FF and 1.8 ps later at SS. The frozen check of the clock tree compares
+       cells, places and sinks, not wires.
+     - none
+     - none needed. The shift is within the margins of E5 and E6.
+     - the sign-off's ``slack`` and ``clocks`` (runs r26, r27)
+   * - E8
+     - A scale table loaded during a capture waits for its trailer, and the flag must come from the same operand
+       and scale as the products beside it. ``sum_q`` takes the next sum at the edge that loads the products, so
+       the low byte cannot be formed a cycle later, and one register is needed.
+     - none
+     - none needed. ``low_byte_zero`` loads at the same edge as the products, from the same registers, behind the
+       same clock gate.
+     - bench run ``+test=random,ties`` (a scale table loaded during a capture, 968 ties after it)
+   * - E9
+     - The frozen check counts no fill cell, so goals of 204 cells added and 70 removed, derived with fill
+       counted, left room for 148 unplanned cells, and the exception ``FILLER_*`` named every fill cell.
+     - minor
+     - Goals of 64 cells added and none removed, and no exception for fill.
+     - the sign-off's ``frozen`` and ``goals`` (runs r26, r27)
+   * - E10
+     - The bench of t2's sign-off run was compiled before the last change to the testbench patch and ran without
+       the run of ties, and the run of ties had not been seen to fail on a bad RTL.
+     - minor
+     - The sign-off of the ECO runs the patched bench, made by make alone. Five planted bugs of the new logic are
+       release faults of the ECO's configuration, and the patched bench fails on each.
+     - the ECO's sign-off and release run (run r27)
+   * - E11
+     - Equivalence of the ECO's netlist with the patched RTL as synthesized, which keeps ``low_byte_zero`` under
+       the same name and has no ``product_low[7:0]``.
+     - none
+     - none needed
+     - the project's equivalence check and the sign-off's ``equiv`` (runs r26, r27)
+   * - E12
+     - A chip team would expect an ECO of cells alone, but it adds a register and changes chain 8, and the README
+       and integration notes named release 1.2 only.
+     - minor
+     - The README and the integration notes name release 1.3, its hand-off views and its run, and state the new
+       register, the rounding rule and E4's change.
+     - reading of the README and the integration notes
