@@ -3,7 +3,33 @@ Integration notes
 
 These notes are for the chip team that places 24 ``honfleur_drb`` slices between the search block and the link
 formatters. The block is flat, holds 12 SRAM macros, and is closed for setup and hold in functional and scan shift
-modes at SS, TT and FF. Figures below are from run r23, a clean build of the layout that release 1.2 hands over.
+modes at SS, TT and FF.
+
+Releases and views
+------------------
+
+Release 1.3 is the release to integrate. It is release 1.2's routed layout with one ECO: the requantizer rounds
+half to even, as the interface specification gives it, where release 1.2 rounds every tie up. The ECO adds 54
+cells of logic, one register (``u_fir.u_requantizer.low_byte_zero``) and two delay cells, and moves no cell of
+release 1.2, so outline, pins, power grid, clock tree and placement are release 1.2's. ``make`` builds both:
+
+=======  ==========================  =====================================  ============================
+release  hand-off folder             rounding                               figures
+=======  ==========================  =====================================  ============================
+1.3      ``build/flow/eco/handoff``  half to even                           run r27
+1.2      ``build/flow/main/handoff`` half up                                runs r23 and r27 (the same)
+=======  ==========================  =====================================  ============================
+
+Every view of release 1.3 (database, GDS, LEF, netlist, SPEF, SDC, Liberty, scan chain order and figures) is made
+from its own layout; none is shared with release 1.2. The LEF and pins are the same, and the constraints and timing
+views differ by the ECO's few picoseconds. The new register is a scan flop in chain 8, which grows from 1,615 to
+1,616 flops. Every register of a chain inverts, so ``scan_out[8]`` returns chain 8's input uninverted in release
+1.3 where release 1.2 returned it inverted, and test patterns made for release 1.2 must be made again for chain 8.
+
+Figures below are from run r23, the clean build of release 1.2, unless they name run r27. Release 1.3's own timing
+and hold-cell tables are in its hand-off folder (``honfleur_drb_figures.rst``, run r27_eco): worst setup +81.9 ps
+at SS and worst hold +7.4 ps at FF under the hand-off constraints, and 1,837 hold and delay cells (1.05%). Its
+clock figures equal release 1.2's.
 
 Outline
 -------
