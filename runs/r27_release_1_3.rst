@@ -60,9 +60,20 @@ netlist and the ECO's layout.
 Release run
 -----------
 
-``signoff run signoff/honfleur_drb_eco.toml --release`` on run r27's ECO layout was started after the run above.
-Its verdict is not part of this record; if it is not recorded here, it did not finish before this record was
-written and stands open.
+``signoff run signoff/honfleur_drb_eco.toml --release`` on run r27's ECO layout FAILED (59.6 minutes):
+
+::
+
+    ERROR faults       15 of 16 items passed, 625 s
+            error out_ctrl_open_input_synthesis: the command fails without the fault: make: *** [scripts/checks.mk:164: own-x-synth] Error 1
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL honfleur_drb_eco (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+Every other check passed, the five planted bugs of the new logic among the 15 faults caught, and the record
+matched. The failing fault's command ran the own check on the default netlist, ``build/synth/honfleur_drb.v``
+(``x_after_reset FAIL missing build/synth/honfleur_drb.v``), which the sign-off's copy of the project lacks for
+the ECO, whose fault names ``build/eco/synth`` as its need. The command now passes ``OWN_SYNTH_NETLIST=$synth``
+(commit after this record). The release run was not repeated, so the ECO's release run stands open.
 
 CI
 --

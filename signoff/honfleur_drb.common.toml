@@ -337,7 +337,7 @@ release = true
 [[fault]]
 name = "out_ctrl_open_input_synthesis"
 build = "tclsh tests/cases/open_out_ctrl_netlist.tcl $synth"
-command = "make own-x-synth OWN_DIR=build/own_fault"
+command = "make own-x-synth OWN_DIR=build/own_fault OWN_SYNTH_NETLIST=$synth"
 says = "(unknown: out_ctrl) FAIL"
 needs = ["$synth"]
 release = true
