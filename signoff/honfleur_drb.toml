@@ -11,3 +11,34 @@ design = "design.json"
 synth = "$synth"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# bugs planted in the requantizer's rounding half to even, which the bench's run of ties must catch
+[[fault]]
+name = "requantizer_half_up"
+patch = "tests/cases/requantizer_half_up.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_low_byte_stuck"
+patch = "tests/cases/requantizer_low_byte_stuck.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_tie_byte_short"
+patch = "tests/cases/requantizer_tie_byte_short.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_even_negative_only"
+patch = "tests/cases/requantizer_even_negative_only.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_tie_after_saturation"
+patch = "tests/cases/requantizer_tie_after_saturation.patch"
+fails = "bench"
+release = true

@@ -901,8 +901,15 @@ package honfleur_drb_model_pkg;
     endfunction
 
     static function bit [7:0] requantize(longint sum, bit [15:0] s);
+      longint product;
       longint scaled;
-      scaled = (sum * longint'(s) + 32768) >>> 16;
+      product = sum * longint'(s);
+      scaled = (product + 32768) >>> 16;
+
+      // an exact tie goes to the even neighbour, before saturation
+      if (product[15:0] == 16'h8000 && scaled[0])
+        scaled--;
+
       if (scaled > 127)
         return 8'd127;
       if (scaled < -128)
