@@ -63,4 +63,5 @@ r25    Rounding error model        model only          n/a      n/a      n/a    
 t26a   ECO trials (r26), t1        ECO, flow timing    n/r      n/r      -0.2 FF   n/r       0      n/r
 t26b   ECO trials (r26), t2        ECO, sign-off       +82.2    0        +8.0      n/r       0      11,064
 r27    Release 1.3, clean build    GDS, sign-off x2    +82.2    0        +8.0      3         0      11,064
+r28    Release 1.3, faults         release run, FAIL   +82.2    0        +8.0      3         0      11,064
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
