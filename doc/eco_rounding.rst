@@ -7,6 +7,10 @@ half up leaves a mean error of +0.25 output step, where rounding half to even le
 the interface specification (section "Capture", the requantizer's formula). Everything else of release 1.2 stays:
 function, ports, constraints and targets.
 
+From release 1.4 on, ``rtl/`` and ``tb/`` hold the change itself and the flow lays the block out again, so
+``eco/`` and the ECO's sign-off configuration are no longer on the main line. This document stays as the record
+of release 1.3, whose files are those of its own commit, ad7111c.
+
 The change is made as an ECO on release 1.2's routed layout. The RTL, flow scripts and constraints of release
 1.2 are unchanged, so make rebuilds that layout, and ``eco/`` holds the change: the RTL patch
 (``eco/rtl.patch``), the testbench patch (``eco/tb.patch``), the ECO script (``eco/eco.tcl``) and its make

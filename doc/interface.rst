@@ -297,8 +297,10 @@ scale S_c, rounding half to even:
     q = saturate to [-128, 127] of (r - 1 if (sum x S_c) mod 65536 = 32768 and r is odd, else r)
 
 A product whose remainder (sum x S_c) mod 65536, taken as 0 to 65535, is exactly 32768 is a tie. It lies halfway
-between r - 1 and r and goes to the even one of the two. Every other product rounds to the nearer step. The
-release 1.2 database rounds every tie up, so its q is the saturated r.
+between r - 1 and r and goes to the even one of the two. Every other product rounds to the nearer step.
+
+Releases 1.0 to 1.2 round every tie up, so their q is the saturated r. Release 1.3 rounds half to even by an ECO
+on release 1.2's layout, and from release 1.4 on the RTL itself rounds half to even.
 
 A visit of a sample that is not yet written (t_c - 15 + n > newest) waits until it is. A visit also waits for room
 in the output queue. Waiting changes no value. Without waits a step takes 256 core cycles, 1.758 times the
