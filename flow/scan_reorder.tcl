@@ -178,6 +178,10 @@ foreach scan_in $scan_inputs {
       exit 1
     }
     lassign [lindex $loads 0] kind inst net
+    if {[string match $spare_prefix* [$inst getName]]} {
+      puts "Error: spare register [$inst getName] is in the chain from $scan_in"
+      exit 1
+    }
     if {![llength $elements]} {
       set entry_net [[$inst findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] getNet]
     }

@@ -118,11 +118,11 @@ proc clock_port {net} {
   return ""
 }
 
-# scan flops and their domains
+# scan flops and their domains, spare registers aside
 set flops {}
 set domain_x [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SE] eq "NULL" || [$inst findITerm SI] eq "NULL" || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -301,7 +301,7 @@ foreach entry $flops {
 set path_entries [lsort -integer -index 3 $path_entries]
 set by_height [lsort -integer -index 3 $lane_flops]
 set total [llength $by_height]
-set chains {}
+set lanes {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $total / $scan_chain_count}]
   set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
@@ -309,6 +309,62 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   foreach entry [concat [lrange $by_height $first $last] [list [lindex $path_entries $chain]]] {
     lappend lane [linsert $entry end [dict get $rank [lindex $entry 1]]]
   }
+  lappend lanes $lane
+}
+
+# A synchronizer flop may not come right before a lockup latch, since a first stage may feed its second
+# stage alone, so each domain's run in a lane needs a flop that is not a synchronizer's to end it. A run of
+# synchronizer flops alone trades one of them for another flop of its domain from the nearest lane that
+# keeps one.
+proc plain_flops {lane domain} {
+  set found {}
+  foreach entry $lane {
+    if {[lindex $entry 1] eq $domain && ![string match $::synchronizer_pattern [[lindex $entry 0] getName]]
+        && ![dict exists $::shift_paths [[lindex $entry 0] getName]]} {
+      lappend found $entry
+    }
+  }
+  return $found
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  foreach domain [lsort -unique [lmap entry [lindex $lanes $chain] {lindex $entry 1}]] {
+    if {[llength [plain_flops [lindex $lanes $chain] $domain]]} {
+      continue
+    }
+    set traded 0
+    for {set step 1} {$step < $scan_chain_count && !$traded} {incr step} {
+      foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+        if {$other < 0 || $other >= $scan_chain_count || $traded} {
+          continue
+        }
+        set candidates [plain_flops [lindex $lanes $other] $domain]
+        if {[llength $candidates] < 2} {
+          continue
+        }
+        set lane [lindex $lanes $chain]
+        set other_lane [lindex $lanes $other]
+        set given [lsearch -index 1 $lane $domain]
+        set entry [lindex $lane $given]
+        set nearest [lindex [lsort -integer -index 0 [lmap candidate $candidates {
+          list [expr {abs([lindex $candidate 2] - [lindex $entry 2]) + abs([lindex $candidate 3] - [lindex $entry 3])}] $candidate
+        }]] 0 1]
+        set taken [lsearch -exact $other_lane $nearest]
+        lset lanes $chain $given [lindex $other_lane $taken]
+        lset lanes $other $taken $entry
+        puts "scan: [[lindex $entry 0] getName] from lane $chain trades places with [[lindex $other_lane $taken 0] getName] of lane $other"
+        set traded 1
+      }
+    }
+    if {!$traded} {
+      puts "Error: the $domain flops of lane $chain are all synchronizer flops, and no lane has one to trade"
+      exit 1
+    }
+  }
+}
+
+set chains {}
+foreach lane $lanes {
   set lane [lsort -integer -index 4 [lsort -integer -index 2 $lane]]
   set end [expr {[llength $lane] - 1}]
   for {set position $end} {$position > 0} {incr position -1} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $results_dir/2_pdn.odb
+read_db $results_dir/2_1_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -31,10 +31,14 @@ proc swap_to_twin {inst twin} {
 # every flop to its scan twin, but those of a shift path, whose chain runs through their data inputs
 set swapped 0
 set kept 0
+set spares 0
 set missing {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]] && [string match DFF* $name]} {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    continue
+  } elseif {[string match $scan_shift_path_pattern [string map {\\ {}} [$inst getName]]] && [string match DFF* $name]} {
     set history_master [$db findMaster [regsub {_ASAP7_75t_S?L$} $name _ASAP7_75t$history_flavour_suffix]]
     if {$history_master eq "NULL"} {
       puts "Error: no [regsub {_ASAP7_75t_S?L$} $name _ASAP7_75t$history_flavour_suffix] for [$inst getName]"
@@ -53,7 +57,7 @@ if {[llength $missing]} {
   puts "Error: [llength $missing] flops have no scan twin, the first [lindex $missing 0]"
   exit 1
 }
-puts "scan: $swapped flops swapped to their scan twins, $kept flops of shift paths kept plain in RVT"
+puts "scan: $swapped flops swapped to their scan twins, $kept flops of shift paths kept plain in RVT, $spares spare cells left alone"
 global_connect
 
 write_db $results_dir/3_scan.odb

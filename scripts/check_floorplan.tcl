@@ -44,6 +44,7 @@ set core [$block getCoreArea]
 # starting utilization, on the scan netlist before any buffer
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set spare_used 0.0
 set handle [open $start_def]
 set in_components 0
 while {[gets $handle line] >= 0} {
@@ -57,12 +58,16 @@ while {[gets $handle line] >= 0} {
       fail "unknown cell $master_name in $start_def"
     } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set used [expr {$used + [area_of $master]}]
+      if {[string match "*- $spare_prefix*" $line]} {
+        set spare_used [expr {$spare_used + [area_of $master]}]
+      }
     }
   }
 }
 close $handle
 set utilization [expr {$used / $core_area}]
-set message [format "starting utilization %.2f %% against %.0f %%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set message [format "starting utilization %.2f %% against %.0f %%, spare cells counted (%.1f um2, %.2f %% without)" \
+  [expr {100 * $utilization}] [expr {100 * $target_utilization}] $spare_used [expr {100 * ($used - $spare_used) / $core_area}]]
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail $message
 } else {

@@ -84,8 +84,44 @@ dict for {chain entry} $listed {
   lappend lengths $flops
 }
 
+# Spare registers stay out of the chains, each scan input on a spare tie, but for those that a metal-only
+# change has put to use and joined to a chain.
+set used [dict create]
+if {[info exists ::env(OWN_SPARES_USED)] && $::env(OWN_SPARES_USED) ne ""} {
+  set handle [open $::env(OWN_SPARES_USED)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} {
+      dict set used [string trim $line] 1
+    }
+  }
+  close $handle
+}
+set spare_registers 0
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]] || [$inst findITerm SI] eq "NULL"
+      || [dict exists $used [$inst getName]]} {
+    continue
+  }
+  incr spare_registers
+  set net [[$inst findITerm SI] getNet]
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match $spare_prefix* [[$iterm getInst] getName]]
+          && [[[$iterm getInst] getMaster] getType] eq "CORE_TIELOW"} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    puts "spare register [$inst getName] has its scan input on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    set failed 1
+  }
+}
+
 # Starting utilization is the floorplan's measure, standard cells and macros over the core, on the scan
-# netlist before any buffer was added.
+# netlist before any buffer was added. Spare cells are placed by then and count, as they take rows from
+# the placement.
 if {![file readable $start_def]} {
   puts "starting_utilization FAIL missing $start_def"
   exit 1
@@ -94,6 +130,7 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set used 0.0
+set spare_used 0.0
 set handle [open $start_def]
 set in_components 0
 while {[gets $handle line] >= 0} {
@@ -109,6 +146,9 @@ while {[gets $handle line] >= 0} {
     }
     if {[$master getType] eq "BLOCK" || [is_standard_cell $master]} {
       set used [expr {$used + [area_um2 $master]}]
+      if {[string match "*- $spare_prefix*" $line]} {
+        set spare_used [expr {$spare_used + [area_um2 $master]}]
+      }
     }
   }
 }
@@ -117,8 +157,9 @@ set utilization [expr {100.0 * $used / $core_area}]
 set target [expr {100.0 * $target_utilization}]
 set tolerance [expr {100.0 * $utilization_tolerance}]
 set verdict [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "starting_utilization %.2f %% (%.0f um2 of %.0f um2 core) target %.0f +- %.0f %% %s (%s)" \
-  $utilization $used $core_area $target $tolerance $verdict [file tail $start_def]]
+puts [format "starting_utilization %.2f %% (%.0f um2 of %.0f um2 core; spares counted, %.1f um2, %.2f %% without) target %.0f +- %.0f %% %s (%s)" \
+  $utilization $used $core_area $spare_used [expr {100.0 * ($used - $spare_used) / $core_area}] $target $tolerance \
+  $verdict [file tail $start_def]]
 if {$verdict ne "PASS"} {
   set failed 1
 }
@@ -132,6 +173,6 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
 set limit [expr {100.0 * $scan_chain_tolerance}]
 set verdict [expr {!$failed && $spread <= $limit ? "PASS" : "FAIL"}]
-puts [format "scan_chain_balance %.2f %% (%d chains of %d to %d flops as traced) limit %.0f %% %s (%s)" \
-  $spread [llength $lengths] $shortest $longest $limit $verdict [file tail $::env(OWN_DEF)]]
+puts [format "scan_chain_balance %.2f %% (%d chains of %d to %d flops as traced; %d spare registers outside them) limit %.0f %% %s (%s)" \
+  $spread [llength $lengths] $shortest $longest $spare_registers $limit $verdict [file tail $::env(OWN_DEF)]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
