@@ -27,13 +27,15 @@ define stage
 	env $(FLOW_ENV) $(3) $(PNR) -threads $(THREADS) -exit $(1) > $(RUN)/$(2).log 2>&1 || { tail -20 $(RUN)/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn scan stitch place cts reorder groute route shift-hold finish eco gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
+.PHONY: floorplan pdn spares scan stitch place cts reorder groute route skew shift-hold finish eco gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
 
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
 $(RUN)/pdn.stamp: $(RUN)/floorplan.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/pdn.tcl)
-$(RUN)/scan.stamp: $(RUN)/pdn.stamp FORCE
+$(RUN)/spares.stamp: $(RUN)/pdn.stamp FORCE
+	$(call stamp,$@,$< $(FLOW_COMMON) flow/spares.tcl)
+$(RUN)/scan.stamp: $(RUN)/spares.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_swap.tcl)
 $(RUN)/stitch.stamp: $(RUN)/scan.stamp FORCE
 	$(call stamp,$@,$< $(FLOW_COMMON) flow/scan_stitch.tcl)
@@ -47,7 +49,9 @@ $(RUN)/groute.stamp: $(RUN)/reorder.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/global_route.tcl)
 $(RUN)/route.stamp: $(RUN)/groute.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/route.tcl)
-$(RUN)/shift.stamp: $(RUN)/route.stamp FORCE
+$(RUN)/skew.stamp: $(RUN)/route.stamp FORCE
+	$(call stamp,$@,$< $(TIMING_COMMON) flow/crossing_skew.tcl)
+$(RUN)/shift.stamp: $(RUN)/skew.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/shift_hold.tcl)
 $(RUN)/finish.stamp: $(RUN)/shift.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/finish.tcl)
@@ -58,7 +62,9 @@ $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call stage,flow/floorplan.tcl,1_floorplan)
 $(RUN)/2_pdn.odb: $(RUN)/pdn.stamp $(RUN)/1_floorplan.odb
 	$(call stage,flow/pdn.tcl,2_pdn)
-$(RUN)/3_scan.odb: $(RUN)/scan.stamp $(RUN)/2_pdn.odb
+$(RUN)/2_1_spares.odb: $(RUN)/spares.stamp $(RUN)/2_pdn.odb
+	$(call stage,flow/spares.tcl,2_1_spares)
+$(RUN)/3_scan.odb: $(RUN)/scan.stamp $(RUN)/2_1_spares.odb
 	$(call stage,flow/scan_swap.tcl,3_scan)
 $(RUN)/4_stitch.odb: $(RUN)/stitch.stamp $(RUN)/3_scan.odb
 	$(call stage,flow/scan_stitch.tcl,4_stitch)
@@ -74,7 +80,9 @@ $(RUN)/6_2_groute.odb: $(RUN)/groute.stamp $(RUN)/6_1_reorder.odb
 	$(call stage,flow/global_route.tcl,6_2_groute)
 $(RUN)/6_3_route.odb: $(RUN)/route.stamp $(RUN)/6_2_groute.odb
 	$(call stage,flow/route.tcl,6_3_route)
-$(RUN)/6_4_shift.odb: $(RUN)/shift.stamp $(RUN)/6_3_route.odb
+$(RUN)/6_3_skew.odb: $(RUN)/skew.stamp $(RUN)/6_3_route.odb
+	$(call stage,flow/crossing_skew.tcl,6_3_skew)
+$(RUN)/6_4_shift.odb: $(RUN)/shift.stamp $(RUN)/6_3_skew.odb
 	$(call stage,flow/shift_hold.tcl,6_4_shift)
 $(RUN)/6_5_finish.odb: $(RUN)/finish.stamp $(RUN)/6_4_shift.odb
 	$(call stage,flow/finish.tcl,6_5_finish)
@@ -127,6 +135,7 @@ $(RUN)/5_place.png: $(RUN)/5_place.odb flow/image.tcl
 
 floorplan: $(RUN)/1_floorplan.odb
 pdn: $(RUN)/2_pdn.odb
+spares: $(RUN)/2_1_spares.odb
 scan: $(RUN)/3_scan.odb
 stitch: $(RUN)/4_stitch.odb
 place: $(RUN)/5_place.odb $(RUN)/5_place.png
@@ -135,6 +144,7 @@ cts: $(RUN)/6_1_cts.odb
 reorder: $(RUN)/6_1_reorder.odb
 groute: $(RUN)/6_2_groute.odb
 route: $(RUN)/6_3_route.odb
+skew: $(RUN)/6_3_skew.odb
 shift-hold: $(RUN)/6_4_shift.odb
 finish: $(RUN)/6_5_finish.odb
 eco: $(RUN)/6_final.odb

@@ -6,7 +6,7 @@ HANDOFF_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 HANDOFF_VIEW_FILES = $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
   $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(TOP)_$(view).sdc $(HANDOFF)/$(TOP)_$(view).lib) \
-  $(HANDOFF)/$(TOP)_scan_chains.txt
+  $(HANDOFF)/$(TOP)_scan_chains.txt $(HANDOFF)/$(TOP)_spare_cells.tsv
 HANDOFF_FILES = $(HANDOFF_VIEW_FILES) $(HANDOFF)/$(TOP)_figures.rst
 FINAL_DB = $(RUN)/6_final.odb
 
@@ -24,7 +24,8 @@ endef
 
 .PHONY: views handoff handoff-views handoff-figures read-back signoff signoff-run equivalence-final pin-table
 
-# side outputs of the clock tree and scan order stages
+# side outputs of the spare, clock tree and scan order stages
+$(RUN)/spare_cells_placed.txt: $(RUN)/2_1_spares.odb ;
 $(RUN)/scan_chains.txt: $(RUN)/6_1_reorder.odb ;
 $(RUN)/hold_cells_shift.txt $(RUN)/hold_cells_reorder.txt: $(RUN)/6_1_reorder.odb ;
 
@@ -89,11 +90,21 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(RUN)/scan_chains.txt
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# The spare cells of the final database, each checked against its place, cell and ties from the spare
+# stage: a spare that moved, changed or lost its ties leaves no list.
+$(HANDOFF)/$(TOP)_spare_cells.tsv: $(FINAL_DB) $(RUN)/spare_cells_placed.txt scripts/spare_cells.tcl scripts/read_layout.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	env OWN_DEF=$(abspath $(FINAL_DB)) OWN_SPARES=$(abspath $(RUN)/spare_cells_placed.txt) SPARE_LIST=$(abspath $@) \
+	  OWN_SPARES_USED=$(if $(OWN_SPARES_USED),$(abspath $(OWN_SPARES_USED))) \
+	  $(PNR) -no_init -threads $(THREADS) -exit scripts/spare_cells.tcl > $(HANDOFF_WORK)/spare_cells.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF_WORK)/spare_cells.log; exit 1; }
+	grep '^spare_cells' $(HANDOFF_WORK)/spare_cells.log
+
 # Timing figures come from the sign-off's extraction of this layout, one mode and corner a session,
 # under the committed constraints.
 figures_spef = $(HANDOFF)/$(TOP)_$(1).spef
 FIGURES_RUN ?= $(notdir $(RUN))
-HOLD_STAGES = 6_1_cts 6_1_reorder 6_2_groute 6_3_route 6_4_shift 6_5_finish 6_6_eco 6_final
+HOLD_STAGES = 6_1_cts 6_1_reorder 6_2_groute 6_3_route 6_3_skew 6_4_shift 6_5_finish 6_6_eco 6_final
 
 # $(call figure_rules,MODE,CORNER)
 define figure_rules

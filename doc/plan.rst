@@ -156,14 +156,45 @@ mW per ring bank and 3 mW per tap macro, 48 mW in all.
 Clock trees
 ~~~~~~~~~~~
 
-``core_clk`` enters at the middle of the north edge, and the tree builder balances it over the whole core. Macro
-clock pins are on the register tree, balanced a little early so that macro input hold needs at most one delay cell a pin at the
-fast corner. ``ing_clk`` enters from the west edge, and its tree is padded at the root to meet ``core_clk``'s
-arrival at the crossing registers within 20 ps. ``out_clk`` enters from the east edge. Each tree is held to 350 ps
+``core_clk`` enters at the middle of the north edge, meets a buffer at its pin, and the tree builder balances it
+over the whole core. Macro clock pins are on the register tree, balanced a little early so that macro input hold
+needs at most one delay cell a pin at the fast corner. ``ing_clk`` enters from the west edge, and its tree is
+padded at the root (see Crossing registers below). ``out_clk`` enters from the east edge. Each tree is held to 350 ps
 of insertion delay and 80 ps of skew, and ``core_clk`` and ``ing_clk`` to 80 ps at the crossing registers.
 The tree's leaf clusters hold up to 64 registers within 80 um, so that each of the history array's 240 column
 gates can drive its column through one leaf. The array's 240 lockup latches stay off the tree while it is built
 and then join the leaf of the register that launches into them (Budgets).
+
+Crossing registers
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` and ``ing_clk`` are timed against each other, and their skew at the crossing registers is held to
+30 ps at every corner on the sign-off's extraction, within the specification's 80 ps. A crossing register is a
+register of one clock that captures from the other clock's registers or macros through logic, or launches into
+the other clock's registers, macros or clock gates. The block's own clock check finds them in the netlist
+(171 of each clock), and the flow finds the same set the same way. Latency counts from the first loads of each
+clock port, as the chip's tree balances the block at its pins, and the skew is that of every ``core_clk``
+crossing register against every ``ing_clk`` one.
+
+Release 1.3 read 62.5 ps at SS (run r29). The flow had aligned the two clocks on their arrival including the
+driving cell's delay into each port net, 25 ps at SS on ``core_clk``'s 80 um from its pin to the tree's root
+and 2 ps on ``ing_clk``'s, and the tree's estimates then moved ``core_clk``'s crossing registers 16 ps further
+ahead of ``ing_clk``'s than the extracted wires did. The alignment now has three parts:
+
+- ``core_clk``'s pin drives one buffer at the pin, as ``ing_clk``'s drives its first pad, so that both ports
+  see a load of one buffer and the wire to the root counts in the block's latency.
+- At the clock tree, ``ing_clk`` is padded at its root until its crossing registers lead ``core_clk``'s by
+  20 ps on the tree's estimates, about what routing takes back.
+- After detailed routing, a stage of its own measures the crossing registers on the extracted wires at SS and
+  FF. It first adds one pad at ``ing_clk``'s root, of the buffer size that leaves the least skew at the worse
+  corner, and routes it. It then puts crossing registers more than 16 ps earlier than the latest crossing
+  register behind a delay buffer of their leaf, sized to bring them up to that latest, and routes again, up to
+  three rounds or until the skew is within 20 ps at both corners.
+
+Aligning the clocks moves hold from one direction of the crossing to the other: with ``ing_clk`` no longer
+later, paths from ``ing_clk`` to ``core_clk`` need more delay in shift mode, whose tester clocks differ by up to
+50 ps between ports. The finishing stage's setup repair and the margins of the earlier repairs keep setup at
+SS above 70 ps on the sign-off's extraction.
 
 Budgets
 -------
@@ -228,10 +259,175 @@ latches do not, so a chain of an odd number of registers returns its input inver
 (``scan_en`` low) the array's registers take their predecessors if the filter's shift enable, the scan flop
 ``visit_stage[6]``, was loaded with 1, and hold otherwise. The other flops become scan flops after the
 floorplan, and the chains are first stitched by place after a first global placement, one path to each chain,
-with a lockup latch at each change of clock domain. Once the clock tree exists, each chain is put in order along the tree: flops on
+with a lockup latch at each change of clock domain. No synchronizer flop may come right before a lockup latch,
+so a lane whose flops of one domain are all synchronizer flops trades one of them for a flop of that domain
+from the nearest lane. Once the clock tree exists, each chain is put in order along the tree: flops on
 one leaf stay together, a path stays whole behind its sample register, hops run from a later leaf to an earlier
 one where the order allows, and every chain ends on a flop that reset sets, so that no scan output is unknown
 after reset. Hold is repaired only after that, in both modes, on the ends that miss.
+
+Spare cells
+-----------
+
+The base layout carries clusters of spare cells, so that a later fix can be made in the metal layers alone. The
+spare stage places them after the power grid and before the scan stage, fixed on legal sites, and every later
+stage places and repairs around them. Each is named ``spare_<column>_<cluster>_<cell>_<n>``, so a query by
+prefix and column finds them, and the hand-off lists them with cell, place, column and clock
+(``honfleur_drb_spare_cells.tsv``). The script that writes the list is also an own check of the layout: it
+fails when a spare has moved, changed its cell, lost a tie or drives a net. The sign-off's structure check
+reports none of them, since their outputs drive no net, so the configuration needs no ``[[allow]]`` entry for
+them. The equivalence checks pass with them in (run r30), and the checks of the block's own say for each figure
+whether it counts the spares.
+
+Mix
+~~~
+
+The mix follows the one ECO that the block has had, release 1.3's rounding half to even (Release 1.3: rounding
+half to even, section "Cells and nets"), and the kinds of fix that the units are likely to need: a gate on a
+control term, a select, an inversion or a buffer on a long wire, a delay cell for hold, and a register.
+
+==================================  ======================================  ==================================
+release 1.3's change                cells                                   in a cluster
+==================================  ======================================  ==================================
+operand bits inverted               8 INVx1                                 INVx1
+zero prefixes                       14 AND2x2                               AND2x2, NAND2xp5 with INVx1
+trailing zeros add up to 8          3 AOI22, 1 AOI211, 1 NAND4              AOI22xp5, AOI211xp5, NAND4xp25
+sum bits equal to their carry       22 XOR2, NAND2, XNOR2                   XOR2xp5, XNOR2xp5, NAND2xp5
+tie and the quotient's bit 0        2 NAND4, 1 OR3, 1 AND2                  NAND4xp25, OR3x1, AND2x2
+new register                        1 SDFHx1                                SDFHx1
+hold                                2 HB1                                   HB1xp67
+==================================  ======================================  ==================================
+
+The libraries that the flow reads (LVT and SLVT, groups AO, INVBUF, OA, SEQ and SIMPLE) hold no two-input
+multiplexer, so a select is made of an AO22 or AOI22 and an inverter for the select's complement. A NOR2 and a
+buffer complete the set. Every spare is LVT, as the logic is. Two kits serve the columns:
+
+==============  ==========  ===========  ====================================================
+cell            full kit    light kit    use
+==============  ==========  ===========  ====================================================
+INVx1           2           2            inversion, a select's complement
+BUFx2           1           1            a long wire or a larger load
+HB1xp67         1           1            hold
+NAND2xp5        2           1            control terms, AND2 with an inverter
+NOR2xp33        1           1            control terms
+AND2x2          2                        control terms
+OR3x1           1                        control terms
+NAND4xp25       1                        wide terms
+AOI22xp5        1           1            AND-OR terms, an inverting select
+AOI211xp5       1                        AND-OR terms
+AO22x1          1           1            a select
+XOR2xp5         1                        compares and sum bits
+XNOR2xp5        1                        compares and sum bits
+SDFHx1          1           1            a register
+TIEHIx1         2           1            ties
+TIELOx1         3           2            ties
+cells           22          12
+area (um2)      1.895       1.050        from the cells' sizes
+==============  ==========  ===========  ====================================================
+
+A change of release 1.3's size, 54 gates in one place, is larger than a metal-only fix should be. The four
+filter clusters nearest any point of the filter hold 60 logic gates, four delay cells and four registers,
+enough in number but not in kind (8 AND2 gates where release 1.3 used 14). Such a change is made as release
+1.3's was, with new cells. The spares serve fixes of a few to about fifteen gates, which one or two clusters
+within reach can take.
+
+Clusters
+~~~~~~~~
+
+Each logic column of the floorplan gets a grid of clusters, spread evenly across its width and along the core
+height, with the densest grids in the ring control and the filter. A cluster's cells fill up to 3 um of a row
+around the cluster's centre and as many rows as they need, three for a full kit and two for a light one.
+
+=====================  ===================  ========  =========================================  ==================
+column                 clusters             kit       register clock                             farthest point
+=====================  ===================  ========  =========================================  ==================
+ingest                 1 x 2                full      ``ing_clk`` port net                        48 um
+channels 0 to 5        1 x 2 each           light     ``core_clk`` port net                       47 um
+centre (ring control)  2 x 3                full      ``core_clk`` port net                       41 um
+filter                 4 x 3                full      ``core_clk`` port net                       49 um
+output                 1 x 2                full      ``out_clk``, after ``u_out_sync_gate``     52 um
+=====================  ===================  ========  =========================================  ==================
+
+The last column gives the Manhattan distance from the point of the column farthest from any cluster to the
+nearest cluster's centre. In all there are 34 clusters (22 full, 12 light) of 628 cells: 448 gates, 34
+registers and 146 tie cells.
+
+Ties
+~~~~
+
+Inputs of NAND and AND gates are tied high and all other inputs low, which is each gate's non-controlling value,
+so that a change can use some inputs of a gate and leave the others on their ties. A tie cell drives at most 10
+inputs of its own cluster: a full kit has 12 high inputs on two TIEHI cells and 28 low inputs on three TIELO
+cells, a light kit 2 high inputs on one TIEHI and 17 low inputs on two TIELO. The kit's Liberty gives tie cells
+no load limit, so the bound is the block's own. It keeps each tie net within its cluster, a few microns and
+about 5 fF, so that a change which takes an input off its tie reroutes a net of a few pins, and a faulty tie
+reaches no more than ten inputs. The spare gates, their ties and the tie nets are dont_touch, so no repair of the
+flow resizes, buffers or removes them.
+
+Registers
+~~~~~~~~~
+
+A spare register is an LVT ``SDFHx1`` with its data, scan input and scan enable tied low and its output open.
+Its clock is connected in the spare stage, before the tree is built, so that the tree builder makes it a sink
+like any other register and a later change need not touch the clock tree. Every functional clock of the block is
+gated, and two gates are always enabled, their enables tied high: ``u_out_fifo.u_out_sync_gate`` on
+``out_clk`` and ``u_out_fifo.u_core_sync_gate`` on ``core_clk``. Both clock the FIFO's pointer synchronizers
+and stand with the output units. The output column's spare registers hang on the first. The second is not used,
+since the core domain's spare registers spread over the whole strip, and hanging them on it would stretch that
+gate's subtree across the strip and move the synchronizers' clock with it. They hang on the ``core_clk`` port's
+net instead, as the core domain's reset synchronizer does, and those of the ingest column on the ``ing_clk``
+port's net, since ``ing_clk`` has no always-enabled gate. The spare registers are not dont_touch, because the
+tree builder stops on a dont_touch sink, and they drive nothing, so no repair reaches them. The own check of the
+spare cells confirms that they come through the flow unchanged.
+
+The spare registers stay out of the scan chains. Scan swap and stitch pass over every cell of the spare prefix,
+and the order stage stops if one turns up in a chain, so the 16 chains keep their lengths of 1,615 and 1,616
+flops and no shift cycle is spent on a register that holds nothing. A change that puts a spare register to use wires its data input and output
+and joins it to the nearest chain of its own clock domain in metal, since the block has full scan: its scan input
+takes the output of the chain's neighbouring flop, whose old load then takes the spare's output, and its scan
+enable moves from the tie to the nearest buffer of the scan enable tree. The spares hold no lockup latch, so the
+neighbours must be of the register's own domain. The chain grows by one flop and its output's polarity turns,
+as chain 8's did in release 1.3, and the chain order file and the integration notes give both.
+
+A spare register runs on the ungated clock of its domain and loads in every cycle. A register of a gated unit
+therefore takes its enable as a select in front of its data input (an AO22 and an inverter), and a synchronous
+reset as a gate of its own, both from spare gates and counted in the fix.
+
+Area and leakage
+~~~~~~~~~~~~~~~~
+
+==========================================  ===================================================
+figure                                      value
+==========================================  ===================================================
+spare cells                                 628 cells, 54.3 um2
+share of standard-cell area                 0.49% of 11,177 um2 routed (run r31), against 1.5%
+starting utilization                        52.00% without spares, 52.06% with them (54.3 um2
+                                            more over a core of 82,746 um2)
+outline                                     unchanged, since the floorplan sizes the core before
+                                            the spares are placed
+leakage at TT                               about 0.45 uW, from Liberty's mean leakage of each
+                                            cell, an estimate (the tied inputs set the real state)
+clock of the spare registers                18 leaf buffers that clock spare registers alone, with
+                                            about 608 um of clock wire: about 0.9 uW of leakage and
+                                            40 uW of switching at TT, estimated from the wire's
+                                            capacitance (review row F11)
+==========================================  ===================================================
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses spares is an ECO script on the routed database. It finds the spares it needs by name near
+the logic that it changes, takes their inputs off the tie nets onto signal nets, connects their outputs, and
+routes again only the nets that it touched: their wires are destroyed, global routing takes them in an
+incremental session, and the detailed router routes them. No cell is added, moved, resized or removed, fill
+included, so the base layers stay as they are. The change's own sign-off configuration holds it to that with a
+``[frozen]`` table whose start is this release's routed DEF and whose keep list holds ``base_layers`` (the same
+cells in the same places, fill too), with ``clock_tree``, ``pins``, ``pin_order`` and ``outline``. A spare
+register that the change uses is already a sink of its clock leaf, so the clock tree needs no exception. The
+change names the spares that it uses in a file of its own, one a line, given to make as ``OWN_SPARES_USED``: the
+spare cell check then holds those to their cell and place alone, the scan balance check lets them into a chain,
+and the hand-off's spare-cell list marks them used. A
+spare of the wrong kind or place cannot be helped in metal; the change is then made with new cells.
 
 Verification
 ------------

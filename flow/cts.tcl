@@ -164,28 +164,22 @@ foreach entry $history_latches {
   $latch setPlacementStatus PLACED
 }
 puts "cts: [llength $history_leaves] leaves of the history at twice the width and spacing, latches at their leaf buffers"
+
+# core_clk's port meets a buffer at its pin, as ing_clk's meets its first pad, so that both ports drive the
+# same small load and the 80 um from the pin to the tree's root count in the block's latency. Driven from
+# outside, that wire put 25 ps at SS ahead of core_clk's first load, which the crossing's alignment on
+# latency from each port's first loads left to the timer alone (run r29).
+set core_clock_bterm [$block findBTerm core_clk]
+set box [lindex [[lindex [$core_clock_bterm getBPins] 0] getBoxes] 0]
+set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell $clock_port_buffer -net [[$core_clock_bterm getNet] getName] -buffer_name core_clk_port \
+  -location [list $x $y]
 detailed_placement
 estimate_parasitics -placement
 set report [open $results_dir/cts.rpt w]
 puts $report "tree"
 write_clock_report $report $timing_corners
-
-proc mean_arrival {pins corner} {
-  return [lindex [arrival_spread $pins $corner] 1]
-}
-
-# ing_clk padded at its root until it meets core_clk at the crossing registers
-set crossing [crossing_pins]
-set root_net [[$block findBTerm ing_clk] getNet]
-for {set step 0} {$step < 24} {incr step} {
-  set gap [expr {[mean_arrival [dict get $crossing core_clk] $slow] - [mean_arrival [dict get $crossing ing_clk] $slow]}]
-  puts [format "ing_clk root: core_clk arrives %.1f ps after ing_clk at the crossing registers" $gap]
-  if {$gap < $crossing_clock_tolerance} {
-    break
-  }
-  insert_buffer -buffer_cell $clock_delay_buffer -net [$root_net getName] -buffer_name ing_clk_delay
-  estimate_parasitics -placement
-}
 
 # Free nets of the core tree, those ahead of every clock gate, are the places where a macro can hang.
 proc free_tree_nets {net} {
@@ -210,10 +204,15 @@ proc free_tree_nets {net} {
 # Each macro hangs on the nearest free net of the core tree, behind buffers that bring its clock to
 # a little ahead of the registers' mean arrival: its inputs then need little hold padding at the
 # fast corner, and its read data gain that much setup time.
-set register_mean [mean_arrival [register_clock_pins core_clk] $slow]
+set register_mean [lindex [arrival_spread [register_clock_pins core_clk] $slow] 1]
 set target [expr {$register_mean - $macro_clock_lead}]
 set candidates {}
-foreach net [free_tree_nets [[$block findBTerm core_clk] getNet]] {
+# The port's own net is no candidate, so that the pin drives its port buffer alone.
+set port_net [[$block findBTerm core_clk] getNet]
+foreach net [free_tree_nets $port_net] {
+  if {$net eq $port_net} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set sink_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -270,6 +269,21 @@ foreach iterm $macro_clock_pins {
     estimate_parasitics -placement
   }
   puts [format "macro %s clock at %.1f ps against registers at %.1f ps" $inst_name $arrival $register_mean]
+}
+
+# ing_clk padded at its root until its crossing registers lead core_clk's by crossing_tree_lead, both
+# counted from their ports' first loads, once the macros, whose outputs make crossing registers, are back
+# on the tree
+set root_net [[$block findBTerm ing_clk] getNet]
+for {set step 0} {$step < 24} {incr step} {
+  set latencies [crossing_latencies $slow]
+  set gap [expr {[lindex [side_range $latencies core_clk] 1] - [lindex [side_range $latencies ing_clk] 1]}]
+  puts [format "ing_clk root: ing_clk's crossing registers %.1f ps ahead of core_clk's" $gap]
+  if {$gap < $crossing_tree_lead + $crossing_clock_tolerance} {
+    break
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -net [$root_net getName] -buffer_name ing_clk_delay
+  estimate_parasitics -placement
 }
 
 # Port budgets follow the tree from here on.

@@ -16,7 +16,7 @@ set_extraction_rules_file $extraction_rules
 extract_for_timing
 global_route
 global_route -start_incremental
-outside_shift_paths {repair_timing -setup -setup_margin 0 -skip_buffer_removal}
+outside_shift_paths {repair_timing -setup -setup_margin $finish_setup_margin -skip_buffer_removal}
 detailed_placement
 global_route -end_incremental
 set_thread_count $route_thread_count

@@ -29,6 +29,8 @@ foreach corner $timing_corners {
   }
 }
 
+lappend dont_use_cells {*}$delay_cells
+
 set results_dir $::env(FLOW_RESULTS)
 file mkdir $results_dir
 
@@ -78,7 +80,9 @@ proc outside_shift_paths {command} {
 }
 
 proc repair_hold_outside_shift_paths {margin} {
+  unset_dont_use $::delay_cells
   outside_shift_paths [list repair_hold $margin]
+  set_dont_use $::delay_cells
 }
 
 # Hops of the history array that miss hold at the fast corner, worst first: {slack launch capture}.

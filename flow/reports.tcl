@@ -38,38 +38,155 @@ proc arrival_spread {pins corner} {
   return [list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]]
 }
 
-# Registers at either end of the paths between two clocks, by the clock that each belongs to.
-proc crossing_clock_pins {from_clock to_clock} {
-  set found [dict create $from_clock {} $to_clock {}]
-  foreach path [find_timing_paths -from [get_clocks $from_clock] -to [get_clocks $to_clock] -path_delay max \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    foreach {end clock} [list startpoint $from_clock endpoint $to_clock] {
-      set pin [get_property $path $end]
-      if {[get_property $pin is_port]} {
-        continue
-      }
-      set cell [$pin instance]
-      set cell_name [get_property $cell ref_name]
-      if {[lsearch -exact $::macro_masters $cell_name] >= 0 || [string match ICG* $cell_name]} {
-        continue
-      }
-      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
-      if {[llength $clock_pin] == 1 && [lsearch -exact [dict get $found $clock] $clock_pin] < 0} {
-        dict lappend found $clock $clock_pin
+# Crossing registers launch into the other domain or capture from it through logic, as the block's own clock
+# check finds them: forward from the other domain's register and macro outputs, and back from its register,
+# macro and clock gate inputs, through every cell that holds no state. A timing path search finds only each
+# end's worst start, and misses launching registers.
+proc crossing_pins {} {
+  set block [ord::get_db_block]
+  set domain [dict create]
+  set sequential [dict create]
+  set clock_pins [dict create]
+  foreach clock {core_clk ing_clk} {
+    foreach pin [register_clock_pins $clock] {
+      set name [get_full_name [$pin instance]]
+      dict set domain $name $clock
+      dict set clock_pins $name $pin
+    }
+    foreach cell [all_registers -clock $clock -cells] {
+      if {[lsearch -exact $::macro_masters [get_property $cell ref_name]] >= 0} {
+        dict set sequential [get_full_name $cell] $clock
       }
     }
   }
-  return $found
-}
-
-proc crossing_pins {} {
-  set pins [dict create core_clk {} ing_clk {}]
-  foreach {from to} {ing_clk core_clk core_clk ing_clk} {
-    dict for {clock list} [crossing_clock_pins $from $to] {
-      dict set pins $clock [lsort -unique [concat [dict get $pins $clock] $list]]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+      foreach clock [get_property $pin clocks] {
+        dict set sequential [get_full_name $cell] [get_name $clock]
+      }
     }
+  }
+  set sequential [dict merge $sequential $domain]
+
+  set found [dict create core_clk {} ing_clk {}]
+  foreach clock {core_clk ing_clk} {
+    # forward to this clock's data inputs, and back from the other clock's inputs to this clock's outputs
+    foreach direction {forward backward} {
+      set seen [dict create]
+      set nets {}
+      foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $sequential $name] || [dict get $sequential $name] eq $clock} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL"} {
+            continue
+          }
+          if {$direction eq "forward" && [$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+          } elseif {$direction eq "backward" && [$iterm isInputSignal]
+                    && [[$iterm getMTerm] getName] ni {CLK clk SI SE}} {
+            lappend nets [$iterm getNet]
+          }
+        }
+      }
+      while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set name [string map {\\ {}} [$inst getName]]
+          set master [$inst getMaster]
+          set logic [expr {![dict exists $sequential $name] && ![$master isSequential]
+                           && ![regexp {^(DLL|DHL)} [$master getName]]}]
+          if {$direction eq "forward" && [$iterm isInputSignal]} {
+            if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain $name] && [dict get $domain $name] eq $clock} {
+              dict set found $clock $name 1
+            } elseif {$logic} {
+              foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend nets [$output getNet]
+                }
+              }
+            }
+          } elseif {$direction eq "backward" && [$iterm isOutputSignal]} {
+            if {[dict exists $domain $name] && [dict get $domain $name] eq $clock} {
+              dict set found $clock $name 1
+            } elseif {$logic} {
+              foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                  lappend nets [$input getNet]
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set pins [dict create]
+  foreach clock {core_clk ing_clk} {
+    dict set pins $clock [lmap name [lsort [dict keys [dict get $found $clock]]] {dict get $clock_pins $name}]
   }
   return $pins
+}
+
+# Latency counts from the first loads of a clock's port, as the block's own clock check counts it: the
+# driving cell's delay into the port net lies outside the block, and differs from port to port.
+proc port_entry {clock corner} {
+  set values {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set value [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner $clock]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+  }
+  if {![llength $values]} {
+    return 0.0
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
+# crossing registers' clock pins with their latency from the port, by clock
+proc crossing_latencies {corner} {
+  set crossing [crossing_pins]
+  set result [dict create]
+  foreach clock {core_clk ing_clk} {
+    set entry [port_entry $clock $corner]
+    set values {}
+    foreach pin [dict get $crossing $clock] {
+      set value [clock_arrival $pin $corner $clock]
+      if {$value ne ""} {
+        lappend values [list $pin [expr {$value - $entry}]]
+      }
+    }
+    dict set result $clock $values
+  }
+  return $result
+}
+
+# earliest, mean and latest latency of one side
+proc side_range {latencies clock} {
+  set values [lmap entry [dict get $latencies $clock] {lindex $entry 1}]
+  if {![llength $values]} {
+    return {0.0 0.0 0.0}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+# every core_clk register against every ing_clk register, as the own check counts it
+proc crossing_skew {latencies} {
+  lassign [side_range $latencies core_clk] core_early core_mean core_late
+  lassign [side_range $latencies ing_clk] ing_early ing_mean ing_late
+  return [expr {max($core_late - $ing_early, $ing_late - $core_early)}]
 }
 
 proc write_clock_report {channel corners} {
@@ -89,6 +206,11 @@ proc write_clock_report {channel corners} {
     puts $channel [format "crossing %s core %d registers %.1f..%.1f ps, ing %d registers %.1f..%.1f ps, mean gap_ps %.1f, worst_skew_ps %.1f" \
       $corner [llength [dict get $crossing core_clk]] $core_early $core_late [llength [dict get $crossing ing_clk]] \
       $ing_early $ing_late [expr {$core_mean - $ing_mean}] $worst]
+    set latencies [crossing_latencies $corner]
+    lassign [side_range $latencies core_clk] core_early core_mean core_late
+    lassign [side_range $latencies ing_clk] ing_early ing_mean ing_late
+    puts $channel [format "crossing_from_ports %s core %.1f..%.1f mean %.1f ps, ing %.1f..%.1f mean %.1f ps, skew_ps %.1f" \
+      $corner $core_early $core_late $core_mean $ing_early $ing_late $ing_mean [crossing_skew $latencies]]
   }
 }
 

@@ -31,7 +31,7 @@ size_shift_path_leaves $report $shift_path_leaf_slew
 mend_shift_path_leaves $report $shift_path_hold_margin 3
 mend_shift_path_launches $report $shift_path_hold_margin
 repair_design -slew_margin $route_slew_margin
-outside_shift_paths {repair_timing -setup -setup_margin 0}
+outside_shift_paths {repair_timing -setup -setup_margin $route_setup_margin}
 repair_hold_outside_shift_paths $route_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -22,6 +22,10 @@ set thread_count 4
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *DFFASRHQN* *SDF* *ICG* *DLL* *DHL* *DFFLQN*_ASAP7_75t_R
   DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL}
 set history_flavour_suffix _R
+# From the clock tree on, delay cells serve hold repair alone. Setup and slew repairs that took them as
+# buffers left 525 of them in release 1.3, counted with the hold cells (run r30). Placement keeps them, since
+# without them its repairs gave a tree 50 ps deeper.
+set delay_cells {HB*}
 
 # routing layers
 set signal_layers {M2 M7}
@@ -111,6 +115,45 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set stack_max_columns 4
 
+# spare cells
+# Clusters of spare cells for a change in the metal layers alone: each column of the outline with the
+# clock of its spare registers, its clusters across and along, and the kit of each cluster.
+set spare_prefix spare_
+set spare_columns {
+  {ingest    ing_clk  1 2 full}
+  {channel_0 core_clk 1 2 light}
+  {channel_1 core_clk 1 2 light}
+  {channel_2 core_clk 1 2 light}
+  {centre    core_clk 2 3 full}
+  {channel_3 core_clk 1 2 light}
+  {channel_4 core_clk 1 2 light}
+  {channel_5 core_clk 1 2 light}
+  {fir       core_clk 4 3 full}
+  {output    out_clk  1 2 full}
+}
+set spare_kits {
+  full {
+    INVx1 2 BUFx2 1 HB1xp67 1 NAND2xp5 2 NOR2xp33 1 AND2x2 2 OR3x1 1 NAND4xp25 1
+    AOI22xp5 1 AOI211xp5 1 AO22x1 1 XOR2xp5 1 XNOR2xp5 1 SDFHx1 1
+  }
+  light {
+    INVx1 2 BUFx2 1 HB1xp67 1 NAND2xp5 1 NOR2xp33 1 AOI22xp5 1 AO22x1 1 SDFHx1 1
+  }
+}
+set spare_flavour _ASAP7_75t_L
+# Inputs of NAND and AND gates are tied high and all others low, so that a change can use some of a
+# gate's inputs and leave the others on their ties.
+set spare_high_inputs {NAND* AND*}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 10
+set spare_cluster_width 3.0
+# A spare register of out_clk takes the output of that clock's always-enabled gate, which stands with the
+# output units. The only such gate of core_clk clocks the FIFO's write-side synchronizers at the east end,
+# so the core_clk spares, spread over the whole strip, hang on the clock port's net as the reset
+# synchronizer does, and so do those of ing_clk, which has no such gate.
+set spare_gated_clocks {out_clk}
+
 # scan
 set scan_chain_count 16
 set scan_twins {
@@ -173,6 +216,7 @@ if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
 }
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_delay_buffer BUFx8_ASAP7_75t_SL
+set clock_port_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 40
 set cts_max_slew 65
 # A leaf cluster holds up to 64 registers within 80 um, so that a column of the history array, whose
@@ -180,10 +224,20 @@ set cts_max_slew 65
 set cts_cluster_size 64
 set cts_cluster_diameter 80
 set crossing_clock_tolerance 10
+# Crossing registers of core_clk and ing_clk are aligned on latency from each port's first loads. Routing
+# brought ing_clk's 16 ps later against core_clk's than the tree's estimate (run r29), so the tree leaves
+# them ahead, and the stage after routing pads ing_clk's root and delays early crossing leaves on the
+# extracted wires until the skew at the crossing registers is within crossing_skew_target at SS.
+set crossing_tree_lead 20
+set crossing_skew_target 20
+set crossing_window 16
+set crossing_wire_allowance 3
+set crossing_rounds 3
+set crossing_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set macro_clock_lead 30
 set repeater_distance 60
 set repeater_delay 25
-set cts_setup_margin 10
+set cts_setup_margin 30
 set hold_margin 5
 # hold, in ps on the placement's estimates, that the history's hops are mended to at the clock tree; the
 # estimates read the worst hop within 0.5 ps of the sign-off's extraction (run r21)
@@ -191,7 +245,11 @@ set shift_path_tree_margin 7.5
 
 # routing
 set route_thread_count 8
-set groute_setup_margin 5
+set groute_setup_margin 60
+set route_setup_margin 50
+# Shift hold cells land on paths from ing_clk to core_clk's clock gate enables, which the shift session
+# cannot time in function, so the finishing stage repairs function setup with a margin (run r30).
+set finish_setup_margin 80
 set route_hold_margin 10
 # slew, in percent of each limit, that the repairs after routing keep in hand for the sign-off's
 # extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r)

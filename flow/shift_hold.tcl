@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 
 # Scan shift paths end on SI pins, which the functional constraints leave untimed, and cross domains
 # that shift clocks together: their hold is repaired here, under the shift constraints alone.
-read_db $results_dir/6_3_route.odb
+read_db $results_dir/6_3_skew.odb
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
 set_propagated_clock [all_clocks]

@@ -9,6 +9,8 @@ HOLD_SHARE_LIMIT_PCT ?= 8
 SLVT_SHARE_LIMIT_PCT ?= 25
 CLOCK_INSERTION_LIMIT_PS ?= 350
 CLOCK_SKEW_LIMIT_PS ?= 80
+# the block's own goal for the skew between core_clk and ing_clk at the crossing registers
+CROSSING_SKEW_GOAL_PS ?= 30
 
 # The latest stage of the flow, stitched or later, and the latest with a clock tree. Stages sort by
 # their leading number, so 6_final comes after 6_3_route. A stage that the router left as a database
@@ -19,6 +21,9 @@ OWN_LAYOUT ?= $(call own_layout,$(lastword $(call own_stages,[4-9])))
 OWN_TREE_LAYOUT ?= $(call own_layout,$(lastword $(call own_stages,[6-9])))
 OWN_START_LAYOUT ?= $(OWN_RUN)/3_scan.def
 OWN_CHAINS ?= $(OWN_RUN)/scan_chains.txt
+OWN_SPARES ?= $(OWN_RUN)/spare_cells_placed.txt
+# spares that a metal-only change has put to use, one name a line
+OWN_SPARES_USED ?=
 OWN_SYNTH_NETLIST ?= build/synth/$(OWN_TOP).v
 OWN_SDC ?= constraints/func.sdc
 
@@ -52,13 +57,13 @@ own_prepare = case "$(1)" in $(OWN_DIR)/layout/*) \
 FORCE:
 
 .PHONY: own-checks own-hold-share own-slvt-share own-scan-balance own-clock-tree own-scan-shift \
-        own-scan-order own-x-rtl own-x-synth own-x-layout own-cell-models own-netlist own-case
+        own-scan-order own-x-rtl own-x-synth own-x-layout own-spare-cells own-cell-models own-netlist own-case
 
 # every own check on what exists, each run to its end, failing if any failed
 own-checks:
 	@status=0; \
 	for check in own-scan-balance own-hold-share own-slvt-share own-clock-tree own-scan-shift \
-	             own-scan-order own-x-rtl own-x-synth own-x-layout; do \
+	             own-scan-order own-x-rtl own-x-synth own-x-layout own-spare-cells; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -80,9 +85,18 @@ own-slvt-share:
 own-scan-balance:
 	@$(call own_prepare,$(OWN_LAYOUT))
 	@mkdir -p $(OWN_DIR)
-	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) OWN_START_DEF=$(OWN_START_LAYOUT) OWN_CHAINS=$(OWN_CHAINS)) \
+	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) OWN_START_DEF=$(OWN_START_LAYOUT) OWN_CHAINS=$(OWN_CHAINS) \
+	  OWN_SPARES_USED=$(OWN_SPARES_USED)) \
 	  scripts/scan_balance.tcl > $(OWN_DIR)/scan_balance.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan_balance.log,$$rc)
+
+# Spare cells of the latest layout against the places, cells and ties that the spare stage gave them.
+own-spare-cells:
+	@$(call own_prepare,$(OWN_LAYOUT))
+	@mkdir -p $(OWN_DIR)
+	@$(call own_layout_tool,OWN_DEF=$(OWN_LAYOUT) OWN_SPARES=$(OWN_SPARES) OWN_SPARES_USED=$(OWN_SPARES_USED)) \
+	  scripts/spare_cells.tcl > $(OWN_DIR)/spare_cells.log 2>&1; \
+	  rc=$$?; $(call own_verdict,$(OWN_DIR)/spare_cells.log,$$rc)
 
 # One session a corner. Sign-off's extracted parasitics are used where a sign-off run left them, and
 # the tree's layout with estimated parasitics before that.
@@ -101,7 +115,8 @@ own-clock-tree:
 	  fi; \
 	  log=$(OWN_DIR)/clock_tree_$$corner.log; \
 	  $(call own_layout_tool,$$setting OWN_SDC=$(OWN_SDC) OWN_CORNER=$$corner \
-	    CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS)) \
+	    CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	    CROSSING_SKEW_GOAL_PS=$(CROSSING_SKEW_GOAL_PS)) \
 	    scripts/clock_tree.tcl > $$log 2>&1; \
 	  rc=$$?; $(call own_verdict,$$log,$$rc) || status=1; \
 	done; \

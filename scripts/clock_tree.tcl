@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] read_layout.tcl]
 set corner $::env(OWN_CORNER)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT_PS)
 set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set crossing_goal $::env(CROSSING_SKEW_GOAL_PS)
 set spef [expr {[info exists ::env(OWN_SPEF)] ? $::env(OWN_SPEF) : ""}]
 
 foreach flavour $vt_flavours {
@@ -302,8 +303,61 @@ set ing_values [lmap name $ing_side {dict get $latencies $name}]
 # every core register against every ing register, so the figure bounds each crossing pair
 set skew [expr {max([tcl::mathfunc::max {*}$core_values] - [tcl::mathfunc::min {*}$ing_values],
                     [tcl::mathfunc::max {*}$ing_values] - [tcl::mathfunc::min {*}$core_values])}]
-puts [format "crossing_skew core_clk-ing_clk %s %.1f ps (%d core_clk registers %.1f to %.1f ps, %d ing_clk registers %.1f to %.1f ps) limit %s ps %s (%s)" \
-  $corner $skew [llength $core_side] [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values] \
-  [llength $ing_side] [tcl::mathfunc::min {*}$ing_values] [tcl::mathfunc::max {*}$ing_values] \
-  $skew_limit [verdict $skew $skew_limit] $source]
+set core_mean [expr {[tcl::mathop::+ {*}$core_values] / [llength $core_values]}]
+set ing_mean [expr {[tcl::mathop::+ {*}$ing_values] / [llength $ing_values]}]
+# The block's own goal at the crossing registers is tighter than the specification's limit.
+puts [format "crossing_skew core_clk-ing_clk %s %.1f ps (%d core_clk registers %.1f to %.1f ps mean %.1f, %d ing_clk registers %.1f to %.1f ps mean %.1f) limit %s ps %s goal %s ps %s (%s)" \
+  $corner $skew [llength $core_side] [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values] $core_mean \
+  [llength $ing_side] [tcl::mathfunc::min {*}$ing_values] [tcl::mathfunc::max {*}$ing_values] $ing_mean \
+  $skew_limit [verdict $skew $skew_limit] $crossing_goal [verdict $skew $crossing_goal] $source]
+
+# the pair that sets the figure
+proc extreme {names function} {
+  set best ""
+  foreach name $names {
+    set value [dict get $::latencies $name]
+    if {$best eq "" || ($function eq "max" ? $value > $best_value : $value < $best_value)} {
+      set best $name
+      set best_value $value
+    }
+  }
+  return $best
+}
+if {[tcl::mathfunc::max {*}$core_values] - [tcl::mathfunc::min {*}$ing_values] >= [tcl::mathfunc::max {*}$ing_values] - [tcl::mathfunc::min {*}$core_values]} {
+  set pair [list [extreme $core_side max] [extreme $ing_side min]]
+} else {
+  set pair [list [extreme $ing_side max] [extreme $core_side min]]
+}
+puts [format "crossing_pair %s late %s %.1f ps early %s %.1f ps" $corner [lindex $pair 0] \
+  [dict get $latencies [lindex $pair 0]] [lindex $pair 1] [dict get $latencies [lindex $pair 1]]]
+
+# Each crossing register with its leaf, for the comparison of stages.
+if {[info exists ::env(OWN_CROSSING_TABLE)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    dict set by_name [odb_name $inst] $inst
+  }
+  set handle [open $::env(OWN_CROSSING_TABLE) w]
+  puts $handle "register\tclock\tlatency_ps\tleaf_net\tleaf_driver\tdriver_cell\tx_um\ty_um"
+  foreach {clock names} [list core_clk $core_side ing_clk $ing_side] {
+    foreach name $names {
+      set inst [dict get $by_name $name]
+      set net [[$inst findITerm CLK] getNet]
+      set driver ""
+      set driver_cell ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [odb_name [$iterm getInst]]
+          set driver_cell [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      lassign [$inst getLocation] x y
+      puts $handle [format "%s\t%s\t%.2f\t%s\t%s\t%s\t%.3f\t%.3f" $name $clock [dict get $latencies $name] \
+        [$net getName] $driver $driver_cell [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  close $handle
+}
 exit $failed

@@ -296,6 +296,14 @@ needs = ["$layout/6_final.def"]
 release = true
 
 [[fault]]
+name = "ing_clock_root_delayed"
+build = "make own-case CASE=late_ing_clock_root OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+says = "goal 30 ps FAIL"
+needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
+release = true
+
+[[fault]]
 name = "out_clock_root_delayed"
 build = "make own-case CASE=slow_out_clock_root OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
 command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
@@ -348,6 +356,14 @@ build = "make own-case CASE=open_out_ctrl_layout OWN_RUN=$layout OWN_CASE_DEF=$l
 command = "make own-x-layout OWN_RUN=$layout OWN_DIR=build/own_fault"
 says = "(unknown: out_ctrl) FAIL"
 needs = ["$layout/6_final.def"]
+release = true
+
+[[fault]]
+name = "spare_register_moved_and_retied"
+build = "make own-case CASE=move_spare_cell OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
+command = "make own-spare-cells OWN_RUN=$layout OWN_DIR=build/own_fault"
+says = "moved 1, changed 0, unlisted 0, untied 1"
+needs = ["$layout/6_final.def", "$layout/spare_cells_placed.txt"]
 release = true
 
 [[fault]]
