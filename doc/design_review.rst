@@ -527,3 +527,143 @@ was a script outside the repository. These rows are the review's findings, with 
      - The README and the integration notes name release 1.3, its hand-off views and its run, and state the new
        register, the rounding rule and E4's change.
      - reading of the README and the integration notes
+
+Review of release 1.4
+---------------------
+
+Release 1.4 aligns ``core_clk`` and ``ing_clk`` at the crossing registers, adds spare cells and takes rounding
+half to even into the RTL, and a review that had no part in the change worked these cases through the plan, the
+layout of trial t2 and that layout's sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Crossing pairs on trial t2's extraction. At SS ``u_trigger.cap_start`` (``core_clk``, 285.2 ps) against
+       ``u_ing_to_core.core_in_reset_ing`` (``ing_clk``, 262.0 ps) give 23.1 ps, at TT the same pair gives
+       18.2 ps, and at FF ``cap_start`` (190.8 ps) against ``u_ing_to_core.item_index[5]`` (174.0 ps) gives
+       16.8 ps. The ``core_clk`` side spreads 31.3, 26.8 and 25.0 ps and the ``ing_clk`` side 10.3, 7.2 and
+       7.5 ps, so no shift of one side can bring SS below half their sum, 20.8 ps. The stage after routing read
+       17.1 ps at SS on its own extraction, 6.0 ps less than the sign-off's, and measures no TT.
+     - none
+     - none needed. One pad at ``ing_clk``'s root met the stage's 20 ps, so its delay of early leaves did not
+       run, and 6.9 ps of the 30 ps remain at SS. The late end is ``cap_start`` on the trunk buffer of
+       ``u_trigger``'s gate, which no delay of early registers moves, so the bound rests on the own check.
+     - own check ``own-clock-tree`` on the sign-off's extraction at SS, TT and FF (goal 30 ps), trial t2; the
+       skew stage's report
+   * - F2
+     - The flow and the own check search the netlist alike and both find 171 crossing registers of each clock on
+       the final layout. While ``ing_clk``'s root is padded at the clock tree, though, the macros' clock pins are
+       off the tree, so no macro counts as ``core_clk``'s and the flow's set held 171 ``core_clk`` registers but
+       82 ``ing_clk`` ones (first report of ``cts.rpt``). The registers that launch only into the tap macros
+       were left out of that step.
+     - minor
+     - The tree pads ``ing_clk``'s root once the macros are back on the tree, so that the step uses the plan's
+       set (trial t30i).
+     - run r30 (t30i, t30j); the clock tree stage's report prints both counts
+   * - F3
+     - The plan has ``core_clk``'s pin drive one buffer, as ``ing_clk``'s does. The port net also drives the
+       first clock buffers of ring banks 6 and 7 (``macro_clock_delay9113``, ``macro_clock_delay9125``), which
+       took it as the nearest free net of the tree, so the pin carries 3.44 fF against 1.19 fF. The driving
+       cell's delay that the latency leaves out is 6.6 ps on ``core_clk`` and 2.0 ps on ``ing_clk`` at SS, and
+       counted from the pins the SS pair of F1 is 27.7 ps.
+     - minor
+     - The macros' branches leave the port net out of the free nets, so the pin drives the port buffer alone
+       (trial t30j).
+     - run r30 (t30j) and run r31; ``own-clock-tree`` prints each port's driving-cell delay
+   * - F4
+     - Setup at SS after the alignment moved hold onto paths from ``ing_clk``. Into the tap macros' inputs the
+       worst of 542 paths has 174.1 ps and into ``core_clk`` registers 186.1 ps. The block's worst path,
+       103.3 ps, runs from ``u_ing_to_core.item_index[0]`` to the enable of ``u_trigger.u_capture_gate`` through
+       122 ps of hold cells. Hold in shift at FF is 10.4 ps into the macros and 11.7 ps into ``core_clk``
+       registers.
+     - none
+     - none needed. Every path from ``ing_clk`` keeps more than the plan's 70 ps.
+     - the sign-off's ``slack`` in both modes at SS, TT and FF, trial t2
+   * - F5
+     - Reach from the requantizer and the overwrite guard. The full cluster ``spare_fir_7`` lies 22.0 um from the
+       requantizer's centre and ``spare_fir_10`` 35.5 um, ``guard_abort`` lies 18.0 um from ``spare_centre_4``
+       and ``guard_armed`` 15.5 um from ``spare_centre_5``, and setup at SS into ``low_byte_zero`` and
+       ``guard_abort`` is 182.9 and 204.4 ps, enough for three gates and the detour. The spare register is
+       clocked from the ungated tree, 20.4 ps ahead of the requantizer's leaf at SS, and loads in every cycle. A
+       register that must load with the products behind ``u_pipe_gate``, as ``low_byte_zero`` does, needs a
+       select on that gate's enable (AO22x1 and INVx1), and one like ``guard_abort`` a gate for its synchronous
+       reset, so three gates and a register take five or six gates. A full kit has 16 gates but one AO22, so a
+       fix whose own logic holds a select takes two clusters.
+     - minor
+     - The plan states that a spare register runs on the ungated clock, and that a register of a gated unit
+       takes its enable select and its reset from spare gates, counted in the fix (plan, section "Spare cells").
+     - the plan; a metal-only change's own sign-off
+   * - F6
+     - Loads of each tie cell in the layout. The 44 TIEHI of full kits drive 6 inputs each and the 12 of light
+       kits 2. The 90 TIELO drive 8 to 10, 22 of them 10. Their 1,108 loads are exactly the spares' inputs.
+     - none
+     - none needed. The plan's bound of 10 holds and no tie reaches a cell outside the spares.
+     - own check ``own-spare-cells`` (fails above 10 loads) and its fault ``spare_register_moved_and_retied``
+   * - F7
+     - A metal-only change that uses one spare NAND2xp5 and one spare register. No cell is added, moved or
+       resized, fill and tie cells keep their places, and the register is already a sink of its leaf, so
+       ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` stay unchanged. The project's own
+       checks do not pass it. ``own-spare-cells`` fails on every spare whose input leaves its tie or whose output
+       drives a net, the hand-off rule then deletes ``honfleur_drb_spare_cells.tsv`` and stops,
+       ``own-scan-balance`` fails on a spare register whose scan input leaves its tie, and the fault
+       ``spare_register_moved_and_retied`` expects ``untied 1``, which the change's own inputs raise.
+     - moderate
+     - The change lists the spares that it uses in a file given as ``OWN_SPARES_USED``. The spare cell check
+       then holds those to cell and place alone, the scan balance check lets them into a chain, and the
+       hand-off list marks them used. The fault's text stays that of an unused spare.
+     - ``own-spare-cells`` with a used list (passes with a listed spare, fails on a name that is no spare),
+       run r31
+   * - F8
+     - The locked scan bench and ``own-scan-order`` read the chain order file alone, and the 34 spare registers
+       are in no chain, so both hold with the spares in and the chains keep 1,615 and 1,616 flops. A change that
+       uses a spare register may, by the plan, leave it outside the chains, which breaks the specification's full
+       scan. Joined in metal, the SDFHx1 adds one inversion, so its chain grows by one and its output's polarity
+       turns, as chain 8's did in release 1.3 (E4).
+     - moderate
+     - A spare register that a change uses always joins the nearest chain of its domain, and the change gives
+       that chain's length and polarity in the order file and the integration notes (plan, section "Spare
+       cells").
+     - locked scan bench (``own-scan-shift``) and ``own-scan-order`` on the change's layout, once the order file
+       lists the register
+   * - F9
+     - Equivalence of a netlist that holds 34 unread spare registers and 448 spare gates with the synthesized
+       netlist, which holds none. Trial t2 ran ``structure`` (passed with no entry for the spares),
+       ``crossings`` and ``placement``, but not ``equiv`` or ``rtl``, and no equivalence run of this layout exists.
+       The plan's statement that every sign-off check passes with the spares in rests on no run.
+     - minor
+     - none needed beyond the whole sign-off of release 1.4, which runs ``equiv`` and ``rtl`` on the layout
+       with the spares.
+     - the sign-off's ``equiv`` and ``rtl``, run r31
+   * - F10
+     - The spare budget recomputed. The full kit as listed is 22 cells, not 23. Its 1.895 um2, the light kit's
+       1.050 um2, the 628 cells and 54.3 um2 agree with the spare stage's log, and the kit's Liberty at TT gives
+       0.446 uW of leakage. The share is 0.47% of the layout's 11,616 um2 of standard cells, not 0.49% of
+       11,060. Starting utilization is 52.06% with the spares. The hold-cell share counts the 34 spare HB1xp67
+       once, as delay cells, and stays 0.84%.
+     - minor
+     - The kit table gives 22 cells, and the share names the run that it was read from (run r31).
+     - reading of the plan against the spare stage's log and the final report
+   * - F11
+     - The 30 ``core_clk`` spare registers hang on the port's net across the strip, so the tree builder gave
+       them 16 leaf buffers (BUFx8, SLVT) that drive spare registers alone, and ``ing_clk`` and ``out_clk`` one
+       each. These 18 buffers and their 608 um of wire (75 fF at TT) switch in every cycle and are counted in
+       neither the spares' area nor their power. They leak about 0.91 uW at TT, twice the spares' 0.45 uW, and
+       the ``core_clk`` nets alone take about 40 uW at 0.7 V and 1.125 GHz.
+     - minor
+     - The plan's area and leakage table counts the spare registers' clock buffers and their switching power.
+     - the plan; the sign-off's ``power`` on the workload counts them, run r31
+   * - F12
+     - The requantizer's RTL against the specification's rule. ``low_byte_zero`` flags operand[7:0] times
+       scale[7:0] as zero modulo 256, which is ``product_low[7:0]`` and ``rounded[7:0]``, so the tie term is
+       ``rounded[15:0]`` = 0, exactly a remainder of 32768. Bit 0 of ``rounded[39:16]`` is cleared only then,
+       which gives r - 1 for an odd r and r for an even one. The interface text and its list of releases agree.
+     - none
+     - none needed
+     - bench run ``+test=ties`` on the RTL; the sign-off's ``rtl`` (not yet run on this layout)
