@@ -533,7 +533,7 @@ Review of release 1.4
 
 Release 1.4 aligns ``core_clk`` and ``ing_clk`` at the crossing registers, adds spare cells and takes rounding
 half to even into the RTL, and a review that had no part in the change worked these cases through the plan, the
-layout of trial t2 and that layout's sign-off extraction.
+layout of trial t30f (run r30) and that layout's sign-off extraction.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +545,7 @@ layout of trial t2 and that layout's sign-off extraction.
      - fix
      - covered by
    * - F1
-     - Crossing pairs on trial t2's extraction. At SS ``u_trigger.cap_start`` (``core_clk``, 285.2 ps) against
+     - Crossing pairs on trial t30f's extraction. At SS ``u_trigger.cap_start`` (``core_clk``, 285.2 ps) against
        ``u_ing_to_core.core_in_reset_ing`` (``ing_clk``, 262.0 ps) give 23.1 ps, at TT the same pair gives
        18.2 ps, and at FF ``cap_start`` (190.8 ps) against ``u_ing_to_core.item_index[5]`` (174.0 ps) gives
        16.8 ps. The ``core_clk`` side spreads 31.3, 26.8 and 25.0 ps and the ``ing_clk`` side 10.3, 7.2 and
@@ -555,7 +555,7 @@ layout of trial t2 and that layout's sign-off extraction.
      - none needed. One pad at ``ing_clk``'s root met the stage's 20 ps, so its delay of early leaves did not
        run, and 6.9 ps of the 30 ps remain at SS. The late end is ``cap_start`` on the trunk buffer of
        ``u_trigger``'s gate, which no delay of early registers moves, so the bound rests on the own check.
-     - own check ``own-clock-tree`` on the sign-off's extraction at SS, TT and FF (goal 30 ps), trial t2; the
+     - own check ``own-clock-tree`` on the sign-off's extraction at SS, TT and FF (goal 30 ps), trial t30f; the
        skew stage's report
    * - F2
      - The flow and the own check search the netlist alike and both find 171 crossing registers of each clock on
@@ -585,7 +585,7 @@ layout of trial t2 and that layout's sign-off extraction.
        registers.
      - none
      - none needed. Every path from ``ing_clk`` keeps more than the plan's 70 ps.
-     - the sign-off's ``slack`` in both modes at SS, TT and FF, trial t2
+     - the sign-off's ``slack`` in both modes at SS, TT and FF, trial t30f
    * - F5
      - Reach from the requantizer and the overwrite guard. The full cluster ``spare_fir_7`` lies 22.0 um from the
        requantizer's centre and ``spare_fir_10`` 35.5 um, ``guard_abort`` lies 18.0 um from ``spare_centre_4``
@@ -634,7 +634,7 @@ layout of trial t2 and that layout's sign-off extraction.
        lists the register
    * - F9
      - Equivalence of a netlist that holds 34 unread spare registers and 448 spare gates with the synthesized
-       netlist, which holds none. Trial t2 ran ``structure`` (passed with no entry for the spares),
+       netlist, which holds none. Trial t30f ran ``structure`` (passed with no entry for the spares),
        ``crossings`` and ``placement``, but not ``equiv`` or ``rtl``, and no equivalence run of this layout exists.
        The plan's statement that every sign-off check passes with the spares in rests on no run.
      - minor
