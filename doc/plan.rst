@@ -349,8 +349,8 @@ output                 1 x 2                full      ``out_clk``, after ``u_out
 =====================  ===================  ========  =========================================  ==================
 
 The last column gives the Manhattan distance from the point of the column farthest from any cluster to the
-nearest cluster's centre. In all there are 34 clusters (22 full, 12 light) of 628 cells: 448 gates, 34
-registers and 146 tie cells.
+nearest cluster's centre. In all there are 34 clusters (22 full, 12 light) of 628 cells, 448 gates, 34
+registers and 146 tie cells, and each of the 10 columns has a spare clock gate with its tie cell: 648 cells.
 
 Ties
 ~~~~
@@ -368,17 +368,21 @@ Registers
 ~~~~~~~~~
 
 A spare register is an LVT ``SDFHx1`` with its data, scan input and scan enable tied low and its output open.
-Its clock is connected in the spare stage, before the tree is built, so that the tree builder makes it a sink
-like any other register and a later change need not touch the clock tree. Every functional clock of the block is
-gated, and two gates are always enabled, their enables tied high: ``u_out_fifo.u_out_sync_gate`` on
-``out_clk`` and ``u_out_fifo.u_core_sync_gate`` on ``core_clk``. Both clock the FIFO's pointer synchronizers
-and stand with the output units. The output column's spare registers hang on the first. The second is not used,
-since the core domain's spare registers spread over the whole strip, and hanging them on it would stretch that
-gate's subtree across the strip and move the synchronizers' clock with it. They hang on the ``core_clk`` port's
-net instead, as the core domain's reset synchronizer does, and those of the ingest column on the ``ing_clk``
-port's net, since ``ing_clk`` has no always-enabled gate. The spare registers are not dont_touch, because the
-tree builder stops on a dont_touch sink, and they drive nothing, so no repair reaches them. The own check of the
-spare cells confirms that they come through the flow unchanged.
+Each column's spare registers hang behind a spare clock gate of their own (an ``ICGx1``, named
+``spare_<column>_clock_gate``), whose enable and test enable a spare tie holds low. The gate takes the clock of
+the column's domain: the ``ing_clk`` port's net in the ingest column, the output of the always-enabled
+``u_out_fifo.u_out_sync_gate`` in the output column, and the ``core_clk`` port's net elsewhere. The spare stage
+connects all of this before the tree is built, so that the tree builder makes the gate a sink like any other
+clock gate and buffers the branch behind it, and a later change need not touch the clock tree. The branch does
+not switch while the gate is shut, so the spare registers cost no clock power. A change that uses a spare
+register moves its column's gate's enable from the tie to a tie-high cell or to the enable of the unit that it
+serves, in metal alone. The spare registers are not dont_touch, because the tree builder stops on a dont_touch
+sink, and they drive nothing, so no repair reaches them. The own check of the spare cells confirms that they come
+through the flow unchanged.
+
+Run r30 first hung the spare registers on the clock nets directly (trial t30j). Their 18 leaf buffers then
+switched in every cycle, and with the registers' clock pins they took about 0.15 mW at TT, a third of the
+standard cells' allowance over release 1.3.
 
 The spare registers stay out of the scan chains. Scan swap and stitch pass over every cell of the spare prefix,
 and the order stage stops if one turns up in a chain, so the 16 chains keep their lengths of 1,615 and 1,616
@@ -389,9 +393,10 @@ enable moves from the tie to the nearest buffer of the scan enable tree. The spa
 neighbours must be of the register's own domain. The chain grows by one flop and its output's polarity turns,
 as chain 8's did in release 1.3, and the chain order file and the integration notes give both.
 
-A spare register runs on the ungated clock of its domain and loads in every cycle. A register of a gated unit
-therefore takes its enable as a select in front of its data input (an AO22 and an inverter), and a synchronous
-reset as a gate of its own, both from spare gates and counted in the fix.
+Once its column's gate is open, a spare register loads in every cycle. A register of a gated unit therefore
+takes its enable as a select in front of its data input (an AO22 and an inverter), or the column's gate takes
+that enable where all of the column's used registers share it, and a synchronous reset takes a gate of its own,
+all from spare gates and counted in the fix.
 
 Area and leakage
 ~~~~~~~~~~~~~~~~
@@ -399,18 +404,16 @@ Area and leakage
 ==========================================  ===================================================
 figure                                      value
 ==========================================  ===================================================
-spare cells                                 628 cells, 54.3 um2
+spare cells                                 648 cells, 57.4 um2
 share of standard-cell area                 0.49% of 11,177 um2 routed (run r31), against 1.5%
-starting utilization                        52.00% without spares, 52.06% with them (54.3 um2
+starting utilization                        52.00% without spares, 52.07% with them (57.4 um2
                                             more over a core of 82,746 um2)
 outline                                     unchanged, since the floorplan sizes the core before
                                             the spares are placed
 leakage at TT                               about 0.45 uW, from Liberty's mean leakage of each
                                             cell, an estimate (the tied inputs set the real state)
-clock of the spare registers                18 leaf buffers that clock spare registers alone, with
-                                            about 608 um of clock wire: about 0.9 uW of leakage and
-                                            40 uW of switching at TT, estimated from the wire's
-                                            capacitance (review row F11)
+clock of the spare registers                10 spare clock gates, shut, and the tree's buffers behind
+                                            them, which leak and do not switch (review row F11)
 ==========================================  ===================================================
 
 Metal-only changes

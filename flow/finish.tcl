@@ -17,6 +17,8 @@ extract_for_timing
 global_route
 global_route -start_incremental
 outside_shift_paths {repair_timing -setup -setup_margin $finish_setup_margin -skip_buffer_removal}
+outside_shift_paths {repair_timing -recover_power 100 -setup_margin $finish_setup_margin}
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental
 set_thread_count $route_thread_count

@@ -1,6 +1,11 @@
 proc clock_arrival {pin corner {clock ""}} {
   if {$clock eq ""} {
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    # a register behind a clock gate held shut, such as a spare one, has no clock
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+      return ""
+    }
+    set clock [get_name [lindex $clocks 0]]
   }
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head "($clock ^) r "

@@ -153,6 +153,7 @@ set spare_cluster_width 3.0
 # so the core_clk spares, spread over the whole strip, hang on the clock port's net as the reset
 # synchronizer does, and so do those of ing_clk, which has no such gate.
 set spare_gated_clocks {out_clk}
+set spare_clock_gate ICGx1_ASAP7_75t_SL
 
 # scan
 set scan_chain_count 16
@@ -252,8 +253,9 @@ set route_setup_margin 50
 set finish_setup_margin 80
 set route_hold_margin 10
 # slew, in percent of each limit, that the repairs after routing keep in hand for the sign-off's
-# extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r)
-set route_slew_margin 5
+# extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r), and 18% above
+# the flow's on a scan hop of 157 um (run r30, trial t30k)
+set route_slew_margin 20
 # hold, in ps on the flow's extraction, that the history's hops are mended to after routing: the block's
 # hold goal of 6 ps, and 1.5 ps for the sign-off's extraction, which read them up to 0.8 ps lower (run r13)
 set shift_path_hold_margin 7.5

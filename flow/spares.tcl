@@ -146,7 +146,29 @@ set spare_area 0.0
 foreach column $spare_columns {
   lassign $column region clock across along kit
   lassign [dict get $outline_x $region] west east
-  set clock_net [spare_clock_net $clock]
+
+  # A column's spare registers hang behind a spare clock gate whose enables are tied low, so that their
+  # branch of the tree exists but does not switch. A change that uses one ties the gate's enable high.
+  set gate_master [$db findMaster $spare_clock_gate]
+  set gate [odb::dbInst_create $block $gate_master $spare_prefix${region}_clock_gate]
+  [$gate findITerm CLK] connect [spare_clock_net $clock]
+  set clock_net [odb::dbNet_create $block $spare_prefix${region}_clock]
+  $clock_net setSigType CLOCK
+  [$gate findITerm GCLK] connect $clock_net
+  set gate_tie [lindex [tie_inputs $spare_prefix${region}_clock_gate low [list [$gate findITerm ENA] [$gate findITerm SE]]] 0]
+  set gate_x [expr {round(($west + $east) / 2.0 * $dbu)}]
+  set gate_y [expr {round($core_low + $core_height / 2.0)}]
+  place_cluster [list $gate $gate_tie] $gate_x $gate_y [expr {round($west * $dbu)}] [expr {round($east * $dbu)}]
+  foreach inst [list $gate $gate_tie] {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    lassign [$inst getLocation] left bottom
+    puts $listing [format "%s %s %.3f %.3f %s %s %s" [$inst getName] [$master getName] \
+      [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] [$inst getOrient] $region \
+      [expr {$inst eq $gate ? $clock : "-"}]]
+  }
+  dict incr counts clock_gate
+  dict incr counts tie
   for {set i 0} {$i < $across} {incr i} {
     for {set j 0} {$j < $along} {incr j} {
       set cluster $spare_prefix${region}_[expr {$i * $along + $j}]

@@ -160,6 +160,7 @@ own-scan-order: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
 	@$(call own_simulator_check,scan_order)
 	@test -n "$(OWN_LAYOUT)" || { echo "scan_order FAIL no stitched layout in $(OWN_RUN)"; exit 1; }
 	@{ python3 scripts/scan_order_probes.py $(OWN_CHAINS) $(OWN_NETLIST) $(OWN_DIR)/scan/scan_order_probes.sv \
+	  $(if $(OWN_SPARES_USED),--spares-used $(OWN_SPARES_USED)) \
 	  && $(call four_state_sim,honfleur_drb_scan_order_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) \
 	  $(OWN_DIR)/scan/scan_order_probes.sv scripts/scan_order_tb.sv); } > $(OWN_DIR)/scan/scan_order.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/scan/scan_order.log,$$rc)

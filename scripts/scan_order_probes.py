@@ -79,6 +79,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--shift-enable", default="u_fir.visit_stage[6]$_DFF_P_")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spares-used", default="")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -122,8 +124,14 @@ def main():
             position += 1
         positions[index] = elements
 
-    # full scan: no register of the netlist is left out of the chains
-    unlisted = sorted(name for name, cell in cells.items() if cell.startswith(REGISTER_CELLS) and name not in listed)
+    # Full scan: no register of the netlist is left out of the chains, but for spare registers that no
+    # metal-only change has put to use.
+    used = set()
+    if arguments.spares_used:
+        with open(arguments.spares_used) as handle:
+            used = {line.strip() for line in handle if line.strip()}
+    unlisted = sorted(name for name, cell in cells.items() if cell.startswith(REGISTER_CELLS) and name not in listed
+                      and not (name.startswith(arguments.spare_prefix) and name not in used))
     for name in unlisted[:10]:
         errors.append(f"register {name} ({cells[name]}) is on no chain")
     if len(unlisted) > 10:

@@ -194,7 +194,7 @@ dict for {name inst} $found {
           || [[[lindex $drivers 0] getMaster] getType] ne $level} {
         fault untied "$name/$pin is [expr {$net eq "NULL" ? "open" : "on [plain [$net getName]], not on a spare [expr {$level eq "CORE_TIEHIGH" ? "TIEHI" : "TIELO"}] cell"}]"
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+    } elseif {[$iterm isOutputSignal] && $pin ne "GCLK" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
       fault connected "$name/$pin drives [plain [$net getName]]"
     }
   }
