@@ -147,8 +147,14 @@ foreach clock {core_clk ing_clk out_clk} {
   dict set entries $clock [entry $clock]
   set cells [registers $clock]
   set values {}
+  set shut 0
   foreach cell $cells {
     set value [latency $cell $clock]
+    # spare registers wait behind their column's spare clock gate, held shut
+    if {$value eq "" && [string match $spare_prefix* [get_full_name $cell]]} {
+      incr shut
+      continue
+    }
     if {$value eq ""} {
       puts "clock_tree FAIL no arrival of $clock at [get_full_name $cell]"
       exit 1
@@ -163,8 +169,8 @@ foreach clock {core_clk ing_clk out_clk} {
   set earliest [tcl::mathfunc::min {*}$values]
   set latest [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "clock_insertion %s %s %.1f ps (mean %.1f ps over %d registers, the port's driving cell of %.1f ps left out) limit %s ps %s (%s)" \
-    $clock $corner $latest $mean [llength $values] [dict get $entries $clock] $insertion_limit \
+  puts [format "clock_insertion %s %s %.1f ps (mean %.1f ps over %d registers, %d spare registers behind shut gates and the port's driving cell of %.1f ps left out) limit %s ps %s (%s)" \
+    $clock $corner $latest $mean [llength $values] $shut [dict get $entries $clock] $insertion_limit \
     [verdict $latest $insertion_limit] $source]
   puts [format "clock_skew %s %s %.1f ps (%.1f to %.1f ps) limit %s ps %s (%s)" \
     $clock $corner [expr {$latest - $earliest}] $earliest $latest $skew_limit \

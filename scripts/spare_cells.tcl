@@ -141,7 +141,7 @@ foreach name [dict keys $used] {
 # Inputs on spare ties of their level, ties loading spare inputs alone, outputs open, and registers on
 # the clock of their region.
 set area 0.0
-set kinds [dict create gates 0 registers 0 ties 0]
+set kinds [dict create gates 0 registers 0 clock_gates 0 ties 0]
 set clock_nets [dict create]
 dict for {name inst} $found {
   set master [$inst getMaster]
@@ -206,7 +206,7 @@ dict for {name inst} $found {
     }
     continue
   }
-  dict incr kinds registers
+  dict incr kinds [expr {[string match ICG* [$master getName]] ? "clock_gates" : "registers"}]
   set port [expr {$clock_net eq "NULL" ? "" : [clock_port $clock_net]}]
   if {$port ne $listed_clock} {
     fault clocks "$name is clocked [expr {$port eq "" ? "by no clock port" : "from $port"}], placed on $listed_clock"
@@ -222,7 +222,7 @@ if {$list_file ne ""} {
     set inst [dict get $found $name]
     lassign [dict get $placed $name] cell x y orient region clock
     lassign [$inst getLocation] left bottom
-    set kind [expr {[is_tie $inst] ? "tie" : [dict exists $clock_nets $name] ? "register" : "gate"}]
+    set kind [expr {[is_tie $inst] ? "tie" : [string match ICG* [[$inst getMaster] getName]] ? "clock gate" : [dict exists $clock_nets $name] ? "register" : "gate"}]
     puts $handle [join [list $name [[$inst getMaster] getName] [format %.3f [expr {$left / double($dbu)}]] \
       [format %.3f [expr {$bottom / double($dbu)}]] $region $kind $clock \
       [expr {[dict exists $clock_nets $name] ? [dict get $clock_nets $name] : "-"}] \
@@ -234,8 +234,8 @@ if {$list_file ne ""} {
 
 set total [tcl::mathop::+ {*}[dict values $faults]]
 set verdict [expr {$total == 0 ? "PASS" : "FAIL"}]
-puts [format "spare_cells %d cells (%d gates, %d registers, %d ties, %d used) %.2f um2, missing %d, moved %d, changed %d, unlisted %d, untied %d, connected outputs %d, clocks off %d %s (%s)" \
-  [dict size $found] [dict get $kinds gates] [dict get $kinds registers] [dict get $kinds ties] [dict size $used] $area \
+puts [format "spare_cells %d cells (%d gates, %d registers, %d clock gates, %d ties, %d used) %.2f um2, missing %d, moved %d, changed %d, unlisted %d, untied %d, connected outputs %d, clocks off %d %s (%s)" \
+  [dict size $found] [dict get $kinds gates] [dict get $kinds registers] [dict get $kinds clock_gates] [dict get $kinds ties] [dict size $used] $area \
   [dict get $faults missing] [dict get $faults moved] [dict get $faults changed] [dict get $faults unlisted] \
   [dict get $faults untied] [dict get $faults connected] [dict get $faults clocks] $verdict [file tail $layout]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
