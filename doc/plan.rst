@@ -276,7 +276,7 @@ prefix and column finds them, and the hand-off lists them with cell, place, colu
 (``honfleur_drb_spare_cells.tsv``). The script that writes the list is also an own check of the layout: it
 fails when a spare has moved, changed its cell, lost a tie or drives a net. The sign-off's structure check
 reports none of them, since their outputs drive no net, so the configuration needs no ``[[allow]]`` entry for
-them. The equivalence checks pass with them in (run r30), and the checks of the block's own say for each figure
+them. The equivalence checks pass with them in (run r31), and the checks of the block's own say for each figure
 whether it counts the spares.
 
 Mix
