@@ -405,7 +405,7 @@ Area and leakage
 figure                                      value
 ==========================================  ===================================================
 spare cells                                 648 cells, 57.4 um2
-share of standard-cell area                 0.49% of 11,177 um2 routed (run r31), against 1.5%
+share of standard-cell area                 0.52% of 11,128 um2 routed (run r31), against 1.5%
 starting utilization                        52.00% without spares, 52.07% with them (57.4 um2
                                             more over a core of 82,746 um2)
 outline                                     unchanged, since the floorplan sizes the core before

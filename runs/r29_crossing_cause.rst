@@ -1,5 +1,5 @@
 Crossing skew of release 1.3, by cause
-=====================================
+======================================
 
 The skew between ``core_clk`` and ``ing_clk`` at the crossing registers was 26.5 ps at SS in release 1.1 and
 62.5 ps in releases 1.2 and 1.3 (49.3 at TT, 43.6 at FF). Run r29 takes it apart on release 1.3's layout, as run
