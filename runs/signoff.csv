@@ -1,18 +1,18 @@
 name,figure,value
 honfleur_drb,bench_realtime_ratio,1.7578
-honfleur_drb,cell_area_um2,11058.4
-honfleur_drb,core_area_um2,82736.5
-honfleur_drb,die_area_um2,85604.4
+honfleur_drb,cell_area_um2,11127.8
+honfleur_drb,core_area_um2,82745.6
+honfleur_drb,die_area_um2,85613.8
 honfleur_drb,excepted_endpoints,238
 honfleur_drb,exceptions,17
-honfleur_drb,hold_slack_ns,0.007963
+honfleur_drb,hold_slack_ns,0.00794
 honfleur_drb,max_delays_ns,7.00445
 honfleur_drb,period_ns,0.888889
-honfleur_drb,power_mw,100.764
-honfleur_drb,setup_slack_ns,0.083367
-honfleur_drb,synth_cells,48101
-honfleur_drb,timed_endpoints,76330
-honfleur_drb,wire_length_um,625415
+honfleur_drb,power_mw,101.02
+honfleur_drb,setup_slack_ns,0.073789
+honfleur_drb,synth_cells,48116
+honfleur_drb,timed_endpoints,76338
+honfleur_drb,wire_length_um,641340
 honfleur_drb_eco,bench_realtime_ratio,1.7578
 honfleur_drb_eco,cell_area_um2,11063.7
 honfleur_drb_eco,core_area_um2,82736.5
