@@ -64,4 +64,18 @@ t26a   ECO trials (r26), t1        ECO, flow timing    n/r      n/r      -0.2 FF
 t26b   ECO trials (r26), t2        ECO, sign-off       +82.2    0        +8.0      n/r       0      11,064
 r27    Release 1.3, clean build    GDS, sign-off x2    +82.2    0        +8.0      3         0      11,064
 r28    Release 1.3, faults         release run, FAIL   +82.2    0        +8.0      3         0      11,064
+r29    Crossing skew cause (1.3)   reports of r28      +82.2    0        +8.0      3         0      11,064
+t30a   Base trials (r30)           skew stage          +46.6    0        n/r       n/r       n/r    n/r
+t30b   Base trials (r30)           GDS                 +18.6    0        +7.5      n/r       n/r    n/r
+t30c   Base trials (r30)           GDS                 +56.9    0        +7.5      n/r       n/r    n/r
+t30d   Base trials (r30)           GDS, slack          +86.4    0        +7.9      n/r       n/r    n/r
+t30e   Base trials (r30)           GDS                 +90.2    0        +7.5      n/r       n/r    n/r
+t30f   Base trials (r30)           GDS, slack          +103.3   0        +8.0      n/r       n/r    11,189
+t30g   Base trials (r30)           GDS                 +7.6     0        +7.5      n/r       n/r    n/r
+t30h   Base trials (r30)           GDS                 +63.9    0        +7.5      n/r       n/r    n/r
+t30i   Base trials (r30)           GDS                 +80.7    0        +7.5      n/r       n/r    n/r
+t30j   Base trials (r30)           GDS, slack          +95.6    0        +8.0      n/r       n/r    11,177
+t30k   Base trials (r30)           GDS, slack          +95.6    0        +8.0      n/r       n/r    11,177
+t30m   Base trials (r30)           GDS, slack          +73.8    0        +7.9      n/r       n/r    11,128
+r31    Release 1.4, clean build    GDS, sign-off       +73.8    0        +7.9      2         0      11,128
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
