@@ -24,8 +24,9 @@ release  commit    rounding of ties                    figures
 Every view of release 1.4 (database, GDS, LEF, netlist, SPEF, SDC, Liberty, scan chain order, spare cell list and
 figures) is made from its own layout, and none can be mixed with release 1.3's. The die is slightly wider, pins
 have moved on the west, north and east edges, the clock trees were built again, and the chains were stitched and
-ordered again. Figures below are from run r31, a fresh clone of release 1.4 built with ``make signoff``, unless
-they name another run. The main differences from release 1.3:
+ordered again. Release 1.4 is commit 3350766. Figures below are from run r31, a fresh clone built with ``make
+signoff`` from a commit with the same code, unless they name another run; run r32, a fresh clone of commit
+3350766, built the same layout byte for byte. The main differences from release 1.3:
 
 ==========================================  ========================  ===========================
 item                                        release 1.3 (run r27)     release 1.4 (run r31)

@@ -78,4 +78,5 @@ t30j   Base trials (r30)           GDS, slack          +95.6    0        +8.0   
 t30k   Base trials (r30)           GDS, slack          +95.6    0        +8.0      n/r       n/r    11,177
 t30m   Base trials (r30)           GDS, slack          +73.8    0        +7.9      n/r       n/r    11,128
 r31    Release 1.4, clean build    GDS, sign-off       +73.8    0        +7.9      2         0      11,128
+r32    Release 1.4 checkout        GDS, sign-off       +73.8    0        +7.9      2         0      11,128
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========

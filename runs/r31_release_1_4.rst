@@ -136,7 +136,7 @@ run on the same layout.
 CI
 --
 
-``.ci/run`` in a fresh clone of commit 36e7864 with an empty home folder, alone on the earlier machine, passed in
-18.3 minutes (1,096 s), under the budget of 20, the bench now with its run of ties. The mutants take most of it
-(they ended at 1,089 s), with the layout part beside them. The files that CI runs did not change after commit
-36e7864.
+``.ci/run`` in a fresh clone of release 1.4's commit 3350766 with an empty home folder, alone on the machine, passed
+in 16.8 minutes (1,006 s), under the budget of 20, the bench now with its run of ties (its runs took 51 s). The
+mutants take most of it (their check ended at 1,001 s), with the layout part beside them. On the earlier machine,
+a fresh clone of commit 36e7864, whose files that CI runs are the same, passed in 18.3 minutes (1,096 s).
