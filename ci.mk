@@ -2,7 +2,7 @@
 # netlist with the RTL, early sign-off on the placed layout and the floorplan targets
 CI_OUT ?= build/signoff/ci
 
-.PHONY: ci ci-function ci-layout ci-equivalence
+.PHONY: ci ci-function ci-layout ci-equivalence ci-eco-function
 
 # The function checks took 19 of CI's 21.7 minutes alone on the machine (record r24), most of it mutants, so the
 # layout part runs beside them. With the mutants on the cores that the layout part leaves, CI took 20.4 minutes
@@ -12,10 +12,15 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: passed"
 
+# The ECO's design and bench follow the layout part, which ends well before the mutants.
 ci-layout:
-	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
+	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan ci-eco-function
+
+ci-eco-function: eco-source
+	signoff run signoff/$(TOP)_eco.toml -j $(CI_ECO_CORES) --only design,bench --out $(CI_OUT)/eco_function
 
 CI_CORES ?= $(shell nproc)
+CI_ECO_CORES ?= 4
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function

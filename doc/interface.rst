@@ -294,13 +294,19 @@ scale S_c, rounding half to even:
 
     r = floor((sum x S_c + 32768) / 65536)
 
-    q = saturate to [-128, 127] of (r - 1 if (sum x S_c) mod 65536 = 32768 and r is odd, else r)
+    q = saturate to [-127, 127] of (r - 1 if (sum x S_c) mod 65536 = 32768 and r is odd, else r)
 
 A product whose remainder (sum x S_c) mod 65536, taken as 0 to 65535, is exactly 32768 is a tie. It lies halfway
 between r - 1 and r and goes to the even one of the two. Every other product rounds to the nearer step.
 
+The clip is symmetric about zero, so the level -128 (0x80) never leaves the block and the link formatter may use
+it as its mark of a blanked sample. Rounding comes first, so a tie at -127.5 or -128.5, which rounds to -128,
+leaves as -127 (0x81), and one at +127.5 rounds to +128 and leaves as +127.
+
 Releases 1.0 to 1.2 round every tie up, so their q is the saturated r. Release 1.3 rounds half to even by an ECO
-on release 1.2's layout, and from release 1.4 on the RTL itself rounds half to even.
+on release 1.2's layout, and from release 1.4 on the RTL itself rounds half to even. Releases 1.0 to 1.4
+saturate to [-128, 127], which biases a channel that clips on both rails towards the negative one (run r33).
+Release 1.5 clips to [-127, 127], by an ECO in the metal layers on release 1.4's layout.
 
 A visit of a sample that is not yet written (t_c - 15 + n > newest) waits until it is. A visit also waits for room
 in the output queue. Waiting changes no value. Without waits a step takes 256 core cycles, 1.758 times the

@@ -22,8 +22,8 @@ OWN_TREE_LAYOUT ?= $(call own_layout,$(lastword $(call own_stages,[6-9])))
 OWN_START_LAYOUT ?= $(OWN_RUN)/3_scan.def
 OWN_CHAINS ?= $(OWN_RUN)/scan_chains.txt
 OWN_SPARES ?= $(OWN_RUN)/spare_cells_placed.txt
-# spares that a metal-only change has put to use, one name a line
-OWN_SPARES_USED ?=
+# spares that a metal-only change has put to use, one name a line, which its ECO writes beside the layout
+OWN_SPARES_USED ?= $(wildcard $(OWN_RUN)/spares_used.txt)
 OWN_SYNTH_NETLIST ?= build/synth/$(OWN_TOP).v
 OWN_SDC ?= constraints/func.sdc
 
