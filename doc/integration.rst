@@ -8,36 +8,46 @@ modes at SS, TT and FF.
 Releases and views
 ------------------
 
-Release 1.4 is the release to integrate, and it replaces release 1.3. It is a new layout of the block, in which
-the RTL itself rounds the requantizer's ties half to even, as the interface specification gives it. Release 1.3
-was release 1.2's layout with an ECO for the same rounding, and release 1.2 rounds every tie up. ``make`` on
-release 1.4's commit builds release 1.4 alone, into ``build/flow/main/handoff``. An earlier release is rebuilt
-from its own commit with ``make signoff`` in a fresh clone:
+Release 1.5 is the release to integrate, and it replaces release 1.4. It is release 1.4's layout with a
+metal-only ECO: the requantizer's output is clipped to [-127, 127], so that the level -128 (0x80) never leaves the
+block and can mark a blanked sample in the link format. Every cell of release 1.4 stands in its place with its
+size, fill and ties included, and six of its spare gates (cluster ``spare_fir_10``) now carry the clip. Only the
+masks of V1, M2, V2, M3, V3, M4, V4 and M5 change; the base layers, V0, M1 and every layer from V5 up are release
+1.4's, shape for shape (list ``honfleur_drb_changed_layers.tsv``). ``make signoff`` builds release 1.4, then the
+ECO, and writes release 1.5's hand-off set into ``build/flow/eco/handoff`` and release 1.4's into
+``build/flow/main/handoff``. An earlier release is rebuilt from its own commit with ``make signoff`` in a fresh
+clone:
 
-=======  ========  ==================================  ================
-release  commit    rounding of ties                    figures
-=======  ========  ==================================  ================
-1.3      ad7111c   half to even, by an ECO on 1.2      run r27
-1.2      c12ca8f   half up                             runs r23 and r27
-=======  ========  ==================================  ================
+=======  ========  ==========================================  ================
+release  commit    requantizer output                          figures
+=======  ========  ==========================================  ================
+1.4      3350766   half to even, clip [-128, 127]              runs r31 and r36
+1.3      ad7111c   half to even by an ECO on 1.2, [-128, 127]  run r27
+1.2      c12ca8f   half up, clip [-128, 127]                   runs r23 and r27
+=======  ========  ==========================================  ================
 
-Every view of release 1.4 (database, GDS, LEF, netlist, SPEF, SDC, Liberty, scan chain order, spare cell list and
-figures) is made from its own layout, and none can be mixed with release 1.3's. The die is slightly wider, pins
-have moved on the west, north and east edges, the clock trees were built again, and the chains were stitched and
-ordered again. Release 1.4 is commit 3350766. Figures below are from run r31, a fresh clone built with ``make
-signoff`` from a commit with the same code, unless they name another run; run r32, a fresh clone of commit
-3350766, built the same layout byte for byte. The main differences from release 1.3:
+Every view of release 1.5 (database, GDS, LEF, netlist, SPEF, SDC, Liberty, scan chain order, spare cell list with
+the used spares marked, list of changed layers and figures) is made from the ECO's layout. The LEF, pins, outline,
+clock trees and scan chains are release 1.4's, so a chip floorplan and test patterns made for release 1.4 stand,
+but its netlist, SPEF and Liberty views must not be mixed with release 1.5's: the result register's top byte now
+takes bit 0 through the spare gates, and the timing of that cone differs. Release 1.5 is commit dc085d8. Its
+figures are from record r35, the sign-off of the ECO's layout, which make rebuilds byte for byte. The main
+differences:
 
 ==========================================  ========================  ===========================
-item                                        release 1.3 (run r27)     release 1.4 (run r31)
+item                                        release 1.4 (run r31)     release 1.5 (run r35)
 ==========================================  ========================  ===========================
-rounding half to even                       ECO on release 1.2        RTL, new layout
-die (um)                                    495.396 x 172.800         495.450 x 172.800
-crossing skew at SS / TT / FF (ps)          62.5 / 49.3 / 43.6        18.9 / 15.3 / 13.6
-later clock at the crossing registers       ``ing_clk``               neither
-scan chain order                            release 1.3's             new in every chain
-spare cells                                 none                      648
+clip of the output levels                   [-128, 127]               [-127, 127]
+cells, places, sizes                        --                        release 1.4's
+masks changed                               --                        V1 to M5 (eight)
+spare cells in use                          none                      6 of 648
+nets rerouted                               --                        18
+scan chains, order and polarity             new in every chain        release 1.4's
 ==========================================  ========================  ===========================
+
+Release 1.4 was a new layout of the block against release 1.3, with the RTL itself rounding half to even, the
+clocks aligned at the crossing registers and the spare cells built in. Its die is slightly wider than release
+1.3's, pins moved on the west, north and east edges, and its chains were stitched and ordered anew.
 
 Outline
 -------
@@ -278,7 +288,7 @@ clock gate  10     ICGx1, one a column
 tie         156    TIEHIx1, TIELOx1
 ==========  =====  ===================================================================
 
-All 648 are free in release 1.4. A spare's inputs are tied to their non-controlling values and its output is open,
+All 648 are free in release 1.4. Release 1.5 uses six of them (``spare_fir_10_aoi211xp5_0``, ``_nor2xp33_0``, ``_invx1_0``, ``_invx1_1``, ``_nand4xp25_0`` and ``_nand2xp5_0``), marked used in its list, and 642 stay free. A spare's inputs are tied to their non-controlling values and its output is open,
 so no spare drives a net, and only the spare clock gates load the clock trees. The spare registers hang behind
 their column's spare clock gate, whose enable and test enable are tied low, so their clock does not switch. They
 are in no scan chain.
@@ -297,20 +307,22 @@ Hand-off files
 ``make`` writes the hand-off views of a layout run into ``handoff/`` beside it, and ``make read-back`` reads
 them back as described below.
 
-==================================  ===========================================================
-file                                content
-==================================  ===========================================================
-``honfleur_drb.odb``                routed database
-``honfleur_drb.gds``                layout; the SRAMs are empty cells of their abstract
-``honfleur_drb.lef``                abstract: pins at the edges, M9 supply straps, M1 to M9 closed
-``honfleur_drb.v``                  netlist without fill, decap and tap cells
-``honfleur_drb_CORNER.spef``        the sign-off's parasitics at SS, TT and FF
-``honfleur_drb_MODE_CORNER.sdc``    constraints of func and shift at each corner, self-contained
-``honfleur_drb_MODE_CORNER.lib``    timing view of func and shift at each corner
-``honfleur_drb_scan_chains.txt``    scan chain order
-``honfleur_drb_spare_cells.tsv``    spare cells with cell, place, column, kind, clock and state
-``honfleur_drb_figures.rst``        timing and hold-cell figures, the tables below
-==================================  ===========================================================
+===================================  ===========================================================
+file                                 content
+===================================  ===========================================================
+``honfleur_drb.odb``                 routed database
+``honfleur_drb.gds``                 layout; the SRAMs are empty cells of their abstract
+``honfleur_drb.lef``                 abstract: pins at the edges, M9 supply straps, M1 to M9 closed
+``honfleur_drb.v``                   netlist without fill, decap and tap cells
+``honfleur_drb_CORNER.spef``         the sign-off's parasitics at SS, TT and FF
+``honfleur_drb_MODE_CORNER.sdc``     constraints of func and shift at each corner, self-contained
+``honfleur_drb_MODE_CORNER.lib``     timing view of func and shift at each corner
+``honfleur_drb_scan_chains.txt``     scan chain order
+``honfleur_drb_spare_cells.tsv``     spare cells with cell, place, column, kind, clock and state
+``honfleur_drb_figures.rst``         timing and hold-cell figures, the tables below
+``honfleur_drb_changed_layers.tsv``  release 1.5 alone: each GDS layer with its shapes in release 1.4
+                                     and 1.5, the area that differs and whether it changed
+===================================  ===========================================================
 
 Each timing view was written in a session of its own, with one corner loaded, from constraints without a
 driving cell.

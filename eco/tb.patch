@@ -16,7 +16,7 @@
  
 --- a/tb/honfleur_drb_tb.sv
 +++ b/tb/honfleur_drb_tb.sv
-@@ -2391,6 +2391,181 @@
+@@ -2391,6 +2391,182 @@
      end
    endtask
  
@@ -116,9 +116,10 @@
 +    int clipped_after;
 +
 +    // Channel c takes tap h_0 and its scales from entry c % 16, with h_0 negated in channels 16 to 31 and 48 to 63.
-+    // Every old scale is 0x8000, where entries 0 to 4 reach 127, 127.5, 128, 128.5 and 129 from inputs of 1 and
-+    // -1. At the new scales entries 5 to 9 reach 127, 128, 129, 127.5 and 128.5 from inputs of 2 and 4 and their
-+    // negatives. Entries 10 and 11 hold every tap at full scale, for sums of up to 2^23, and 15 small random taps.
++    // Every old scale is 0x8000, where entries 0 to 4 give quotients of 127, 127.5, 128, 128.5 and 129 in both signs
++    // from inputs of 1 and -1. At the new scales entries 5 to 9 give 127, 128, 129, 127.5 and 128.5 in both signs
++    // from inputs of 4 and 2 and their negatives. Entries 10 and 11 hold every tap at full scale, for sums close to
++    // 2^23, and 15 has small random taps.
 +    taps = '{254, 255, 256, 257, 258, 16384, 16384, 16384, 16384, 16384, 0, 0, 127, 129, 1, 0};
 +    new_scales = '{16'h8001, 16'h8001, 16'h8001, 16'h8001, 16'h8001, 127, 128, 129, 255, 257, 16'hFFFF, 16'hFFFF,
 +                   16'h8080, 16'h7F7F, 16'hFFFF, 16'h00FF};
@@ -198,7 +199,7 @@
    // all three domains back in reset and a new model, as at time zero, before the next test of a run
    task automatic restart_bench();
      while (streaming || trigger_busy || trigger_queue.size() > 0)
-@@ -2436,6 +2611,7 @@
+@@ -2436,6 +2612,7 @@
        "resync": run_resync();
        "random": run_random();
        "ties": run_ties();
