@@ -667,3 +667,175 @@ layout of trial t30f (run r30) and that layout's sign-off extraction.
      - none
      - none needed
      - bench run ``+test=ties`` on the RTL; the sign-off's ``rtl`` (not yet run on this layout)
+
+Review of release 1.5
+---------------------
+
+Release 1.5 clips the requantizer's level to [-127, 127] by a metal-only ECO on release 1.4's routed layout, with
+six spare gates of cluster ``spare_fir_10`` (Release 1.5: symmetric clip). A review that had no part in the change
+read the interface specification (section "Capture"), the plan (section "Spare cells"), the ECO's plan, the RTL
+patch, the ECO script, its make rules and sign-off configuration. It also read the routed ECO layout against
+release 1.4's (DEF, netlist, ECO report, list of spares used, layer compare) and a partial sign-off of the ECO's
+layout (groups logic, timing, layout and decks, verdict PARTIAL). The cases below were evaluated as well as read.
+The patched requantizer was simulated with every 24-bit quotient forced (16,777,216 values), and over 202,674 sums
+and scales that take in the named cases and ties, against the specification's formula. The level cone from the
+``quotient`` registers to the data inputs of ``res_data[31:24]`` was taken from three netlists (release 1.4's
+routed one, the ECO's routed one and the patched RTL as synthesized) and evaluated over every quotient, with gate
+functions read from the kit's Liberty. The six spares as wired were evaluated alone over all 256 levels, and the
+two DEFs' NETS sections were compared net by net. That evaluation was a set of scripts outside the repository. The
+netlist and RTL evaluations were each seen to fail on a bad input. Release 1.4's netlist judged against the new
+clip gives 8,388,481 differences, and the NAND4's input A moved from bit 7 to bit 6 gives 1 of 256. Each of the
+five planted clip bugs gives differences in the forced-quotient simulation: a short detection 127, the fix-up that
+ignores bit 7 1, the high rail at 0x7E 8,388,480, the low rail left at 0x80 8,388,481, and the clip of saturated
+quotients only 1. The bench was not run by this review. The partial run did not take in the bench, gate-level
+simulation, goals or faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Quotients -128, -129, -2^23, -2^23 + 1 and -127 must leave as 0x81, and +127 and +128 as 0x7F. In the
+       patched RTL, -128 (sum -256 at 0x8000, and -32768 at 0x0100) is caught by the new term of ``below``
+       (bits 22:7 set, bits 6:0 clear) and gives 0x81. -129, -2^23 (operand -2^24 at 0x8000) and -2^23 + 1
+       give 0x81, -127 passes through as 0x81, and +127 and +128 give 0x7F. Release 1.4's RTL gives 0x80 for
+       the first four. The ECO's routed netlist gives the same levels. -2^23 and -2^23 + 1 are reachable at
+       the requantizer's 25-bit operand but not from the filter's sums (at most -8,388,352 at 0xFFFF), so the
+       bench cannot drive them.
+     - none
+     - none needed
+     - bench run ``+test=clips`` (-127, -128, -129 and below -2^21, +127, +128; not run in the partial run);
+       the sign-off's ``equiv`` and ``rtl`` (partial run, passed)
+   * - G2
+     - The six spares as wired in the ECO's netlist, over all 256 levels: AOI211 (A1 and A2 on bit 1, B on
+       bit 2, C on bit 3), NOR2 (bits 4, 5), INV (bit 6), NAND4 (bit 7 and the three lows), INV (bit 0) and
+       NAND2 onto ``res_data[24]``. Exactly 0x80 becomes 0x81, and no other level changes. The tapped nets are
+       the data inputs of ``res_data[31:24]`` in release 1.4, each with its driver and register alone. Bit 2's
+       is the output of hold buffer ``hold10981``, so the AOI211 reads it after that buffer. Evaluated from the
+       ``quotient`` registers over every quotient, release 1.4's routed netlist saturates to [-128, 127] and
+       the ECO's to [-127, 127] with no difference, so bit k on ``res_data[24 + k]`` is bit k of the level.
+       The registers keep the RTL's polarity, since ``res_data[16 + k]`` loads ``res_data[24 + k]``'s QN
+       through one inverter, as ``res_data <= {level, res_data[31:8]}`` requires.
+     - none
+     - none needed
+     - the sign-off's ``equiv`` (partial run: 26,328 of 26,328 registers proved against the patched RTL as
+       synthesized)
+   * - G3
+     - Ties that round to -128 must leave as -127, and +127.5 as +127. At 0x8000, sums -255 (-127.5) and -257
+       (-128.5) round to -128 and give 0x81, and 255 (+127.5) rounds to +128 and gives 0x7F. The same ties at
+       0x0100 (sums -32640, -32896, 32640) and -127.5 at 0xC000 (sum -170) agree. Ties at -126.5 and +126.5
+       give 0x82 and 0x7E, and -129.5 gives 0x81. The rounding stage is untouched, so the tie is settled in the
+       ``quotient`` register and the clip sees exactly -128.
+     - none
+     - none needed
+     - bench run ``+test=clips`` (ties at -127.5, -128.5 and +127.5; not run in the partial run)
+   * - G4
+     - Spare inputs taken off shared ties. Four tie nets lose inputs. ``spare_fir_10_low0`` goes from 9 loads
+       to 5 (NOR2 A and B, both INV inputs), ``spare_fir_10_low1`` from 9 to 5 (all four AOI211 inputs),
+       ``spare_fir_10_high0`` from 6 to 4 (both NAND2 inputs) and ``spare_fir_10_high1`` from 6 to 2 (all four
+       NAND4 inputs). ``spare_fir_10_low2`` is unchanged. The inputs that stay are the BUF, HB1, OR3, AO22 and
+       AOI22 on the low ties and the AND2 and second NAND2 on the high ties, each at its non-controlling
+       value. Every input of the six used spares left its tie, so no used gate is forced by a tie.
+     - none
+     - none needed
+     - the sign-off's ``equiv`` and ``structure`` (partial run, passed); own check ``own-spare-cells`` with the
+       list of used spares, not run on the ECO's layout
+   * - G5
+     - Timing of the changed cone on the partial run's extraction, against release 1.4 (run r31). Each level
+       net grows from 0.3 to 2.1 um of wire to 12 to 20 um, driven by the same OAI21xp33 or INVxp33, and the
+       new net into ``res_data[24]`` is 17 um. Hold at FF rises from 8.6 to 24.4 ps on ``res_data[31:24]`` to
+       25.0 to 42.2 ps (``res_data[24]`` 17.8 to 37.0 ps), against the 6 ps goal. Setup at SS on
+       ``res_data[31:25]`` was 529.4 to 710.7 ps and is now 479.6 to 668.7 ps, and on ``res_data[24]`` it
+       falls from 546.2 to 392.0 ps (figures of ``make eco-cone-timing`` on each layout's sign-off extraction,
+       record r35). The block's worst figures stay release 1.4's: setup 73.8 ps and hold 7.94 ps. The ECO
+       report's own extraction reads up to 19 ps below the sign-off's on these ends (``res_data[24]`` setup
+       373.1 against 392.0 ps).
+     - none
+     - none needed for timing. The ECO's plan stated the level bits' setup as over 500 ps, which is release
+       1.4's figure; it now gives the figures after the change (see G11).
+     - the sign-off's ``slack`` at SS, TT and FF in both modes (partial run, passed); the ECO report
+   * - G6
+     - The frozen check's view and the NETS sections of the two DEFs. COMPONENTS, PINS and SPECIALNETS are
+       identical. 12 nets differ (the 8 level nets, 4 tie nets) and 6 are added, 18 in all, and no neighbour
+       was touched. Their new wiring uses M2 to M5 with V1 to V4, and M1 only as the bottom of VIA12s on cell
+       pins. The partial run gives ``nets_rerouted`` 18 and ``cells_added``, ``cells_removed``,
+       ``cells_moved`` and ``cells_resized`` 0, within the goals of 27 and 0, and ``frozen`` passes all 17
+       items (ports, placement, base layers, clock tree, pins, pin order, outline, V5 to V9 and Pad). The
+       estimate of 18 nets was exact. The goal's allowance of 9 neighbours is a judgement, and neighbours
+       moved on M2 to M5 would change no further mask.
+     - none
+     - none needed
+     - the sign-off's ``frozen`` (partial run, passed); its ``goals`` (not run in the partial run)
+   * - G7
+     - The layer compare of the two GDS files finds shapes changed on M2, V1, V2, M3, V3, M4, V4 and M5, eight
+       masks, and none from V5 up. M1 holds 6 shapes more than before (1,603,916 to 1,603,922), but their XOR
+       with release 1.4's M1 is empty, so the M1 mask is unchanged, as are V0 and the base layers. The compare
+       was seen to fail on an M6 rectangle added to a copy of the start GDS, and to pass and list a moved M2
+       shape.
+     - none
+     - none needed. The ECO's plan's "M1 and V0 keep their shapes" holds for the mask, not for the shape count.
+     - ``make eco-layer-diff`` and ``make check-layer-diff``
+   * - G8
+     - The sign-off's DRC deck ran on 180 of the die's 900 windows. Window 76 (x 425.5 to 436.6 um,
+       y 75.1 to 101.9 um) takes in the result register and the level drivers, but no window covers the spare
+       cluster (x 436.8 to 439.5 um, y about 86 to 87 um), where most of the new vias land. The router's own check
+       gives 0 markers, and the sign-off's ``routing`` gives 0 violations, 0 shorts and 0 opens on the whole
+       layout.
+     - minor
+     - The deck must run on the windows that hold the change (another draw, or the full sign-off's, checked to
+       include them), and the run record says which windows were checked.
+     - the sign-off's ``drc`` and ``routing`` (partial run, passed, without the cluster's windows); the deck
+       has not run on the cluster, an open item of the README
+   * - G9
+     - Equivalence with the resynthesized RTL. ``equiv`` proves 26,328 of 26,328 registers, 69 outputs and 980
+       macro inputs against the patched RTL as synthesized. That netlist was checked to be the patched RTL by
+       evaluating its level cone over every quotient, which saturates to [-127, 127]. ``rtl`` passes with 679
+       compare points resting on 64 random runs. They are the same 679 registers as release 1.4's run r31
+       (multiplier products and trees, ring read data), and none lies in the clip's cone.
+     - none
+     - none needed
+     - the sign-off's ``equiv`` and ``rtl`` (partial run, passed)
+   * - G10
+     - Scan unchanged. ``make eco-scan-chains`` compares the two chain order files, but the ECO's make rule
+       copies release 1.4's file into the ECO's folder before the compare, so that compare cannot fail. The
+       pin compare of the two DEFs finds 0 of 42,776 scan pins (scan input, scan enable, clock and output of
+       every scan flop, and every pin of a lockup latch) changed, and was seen to fail on a swapped scan input.
+       The NETS compare of G6 finds no scan, clock or clock-gate net among the 18, so chains, order and
+       polarity are release 1.4's (1,615 and 1,616 flops).
+     - minor
+     - ``eco-scan-chains`` traces the chains in the ECO's DEF against the order file, or the ECO's own checks
+       run ``own-scan-shift`` and ``own-scan-order`` on its layout. The ECO's plan says that the order file is
+       copied.
+     - ``make eco-scan-chains`` and ``make check-scan-pins``; ``own-scan-shift`` and ``own-scan-order`` on the
+       ECO's layout in ``make eco-own-checks`` (run r36)
+   * - G11
+     - The ECO's plan cites run r35 for 18 nets rerouted, the layer compare and the timing of the changed cone,
+       but runs/ holds no record r35. Its timing section gives release 1.4's setup figure (over 500 ps) as the
+       level bits' and leaves the measured figures to that record.
+     - minor
+     - A record r35 that names the ECO's runs, with G5's and G6's figures before and after, the layer compare
+       and the checks not run. The ECO's plan gives the measured setup and hold of the cone.
+     - record r35 and the ECO's plan, section "Timing"
+   * - G12
+     - Dependence on bit 7 and on other levels. Bits 7:1 reading 1000000 occur only at 0x80 and 0x81, and the
+       NAND4 reads bit 7 itself, so 0x00 and 0x01 are left alone. Over every quotient, the RTL and both routed
+       netlists differ from release 1.4 only where release 1.4 gives 0x80. The high rail (``above``, 0x7F) is
+       unchanged. The planted bug that ignores bit 7 differs from the rule only at quotient 0 (level 0x01 for
+       0x00), and the one that catches only saturated quotients differs only at -128. The bench must therefore
+       meet quotient 0 and exactly -128 to catch them.
+     - none
+     - none needed
+     - bench run ``+test=clips`` and the ECO's five release faults (not run in the partial run, nor by this
+       review)
+   * - G13
+     - The partial run left out the bench on RTL and netlists, gate-level simulation, coverage, mutants, goals,
+       faults and the record, so the patched bench's run ``+test=clips``, its model's clip and the five planted
+       bugs have no sign-off result on release 1.5 yet.
+     - minor
+     - The ECO's whole sign-off, with ``--release`` for its faults, before the release is recorded.
+     - the ECO's whole sign-off in ``make signoff`` (run r36) and its release run

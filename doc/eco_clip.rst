@@ -126,26 +126,30 @@ cured with metal bridges alone, which add no cells.
 
 On run r35 the router moved no neighbour: the 18 touched nets are the only nets whose wiring differs from release
 1.4's, the sign-off's frozen check counts 18 nets rerouted, and the layer compare of the two GDS files finds
-shapes changed on M2, V1, V2, M3, V3, M4, V4 and M5 alone. M1 and V0 keep their shapes, since every spare pin is
-reached from M2. The change therefore costs the masks of V1 to M5, eight in all, and the base layers and the masks
+shapes changed on M2, V1, V2, M3, V3, M4, V4 and M5 alone. M1 and V0 keep their masks (M1 holds
+six shapes more, whose XOR with release 1.4's M1 is empty), since every spare pin is reached from M2. The change therefore costs the masks of V1 to M5, eight in all, and the base layers and the masks
 from V5 up stay as release 1.4's.
 
 Timing
 ------
 
-The level bits leave the requantizer with over 500 ps of setup slack at SS, since the saturation is two gates
-deep behind the ``quotient`` register and the result register reads them directly. The new path to
-``res_data[24]`` passes three gates and about 30 um of wire more. Hold on the tapped registers is 8.6 to 24 ps at
-FF in release 1.4; the new loads slow the level bits, so hold can only grow there, and ``res_data[24]``'s
-shortest path now passes two more gates. The sign-off's figures on the changed cone are in run r35.
+In release 1.4 the level bits reach the result register with 529 to 711 ps of setup slack at SS, since the
+saturation is two gates deep behind the ``quotient`` register and the result register reads them directly. The
+new path to ``res_data[24]`` passes three spare gates and about 30 um of wire more, and the tapped bits' drivers,
+OAI21xp33 and INVxp33 cells, now drive 12 to 20 um of wire each. On each layout's sign-off extraction (``make
+eco-cone-timing``, record r35) setup at SS falls to 392.0 ps on ``res_data[24]`` and to 479.6 to 668.7 ps on the
+other seven, and hold at FF rises from 8.6 to 24.4 ps to 25.0 to 42.2 ps, since the new loads slow the level
+bits. The block's worst setup and hold, on other paths, stay release 1.4's.
 
 Scan
 ----
 
-No register is added, removed or used, and no scan input, scan enable or clock pin changes net. The scan chain
-order file is release 1.4's, each chain keeps its length (1,615 or 1,616 flops) and its polarity, and release
-1.4's test patterns apply. ``make eco-scan-chains`` compares the two order files and, in the two routed DEFs, the
-net and pins on every scan input, scan enable, clock and output pin of every scan flop and lockup latch.
+No register is added, removed or used, and no scan input, scan enable or clock pin changes net. The ECO copies
+release 1.4's scan chain order file, each chain keeps its length (1,615 or 1,616 flops) and its polarity, and
+release 1.4's test patterns apply. Since the file is a copy, the evidence is in the layout: ``make
+eco-scan-chains`` compares, in the two routed DEFs, the net and pins on every scan input, scan enable, clock and
+output pin of every scan flop and lockup latch, and the own checks on the ECO's layout shift every chain and read
+every register of the order file in place.
 
 Sign-off
 --------

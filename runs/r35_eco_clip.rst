@@ -75,7 +75,8 @@ V4     45/0       250,471         250,493        0.013
 M5     50/0       290,142         290,175        0.411
 =====  =========  ==============  =============  =============
 
-Every other layer, M1 and V0 and everything from V5 up included, kept its shapes. The compare's bad inputs
+Every other layer kept its geometry, M1 and V0 and everything from V5 up included (M1 holds six shapes more, whose
+XOR with release 1.4's M1 is empty). The compare's bad inputs
 (``make check-layer-diff``) were seen to act: an M6 rectangle added to a copy of the start GDS failed it with
 ``gds_layer_diff: FAIL layers expected unchanged have changed: M6``, and an M2 shape moved passed it, listed as
 the one changed layer. The scan pin compare (``make eco-scan-chains``) found 42,776 scan pins on the same nets
