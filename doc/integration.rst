@@ -31,11 +31,10 @@ the used spares marked, list of changed layers and figures) is made from the ECO
 clock trees and scan chains are release 1.4's, so a chip floorplan and test patterns made for release 1.4 stand,
 but its netlist, SPEF and Liberty views must not be mixed with release 1.5's: the result register's top byte now
 takes bit 0 through the spare gates, and the timing of that cone differs. Release 1.5 is commit dc085d8. Its
-figures are from record r35, the sign-off of the ECO's layout, which make rebuilds byte for byte. The main
-differences:
+figures are from run r36, a fresh clone of that commit built with ``make signoff``. The main differences:
 
 ==========================================  ========================  ===========================
-item                                        release 1.4 (run r31)     release 1.5 (run r35)
+item                                        release 1.4 (run r31)     release 1.5 (run r36)
 ==========================================  ========================  ===========================
 clip of the output levels                   [-128, 127]               [-127, 127]
 cells, places, sizes                        --                        release 1.4's

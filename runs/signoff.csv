@@ -14,16 +14,16 @@ honfleur_drb,synth_cells,48116
 honfleur_drb,timed_endpoints,76338
 honfleur_drb,wire_length_um,641340
 honfleur_drb_eco,bench_realtime_ratio,1.7578
-honfleur_drb_eco,cell_area_um2,11063.7
-honfleur_drb_eco,core_area_um2,82736.5
-honfleur_drb_eco,die_area_um2,85604.4
+honfleur_drb_eco,cell_area_um2,11127.8
+honfleur_drb_eco,core_area_um2,82745.6
+honfleur_drb_eco,die_area_um2,85613.8
 honfleur_drb_eco,excepted_endpoints,238
 honfleur_drb_eco,exceptions,17
-honfleur_drb_eco,hold_slack_ns,0.007963
+honfleur_drb_eco,hold_slack_ns,0.00794
 honfleur_drb_eco,max_delays_ns,7.00445
 honfleur_drb_eco,period_ns,0.888889
-honfleur_drb_eco,power_mw,100.774
-honfleur_drb_eco,setup_slack_ns,0.082198
-honfleur_drb_eco,synth_cells,48116
-honfleur_drb_eco,timed_endpoints,76334
-honfleur_drb_eco,wire_length_um,625756
+honfleur_drb_eco,power_mw,101.023
+honfleur_drb_eco,setup_slack_ns,0.073791
+honfleur_drb_eco,synth_cells,48537
+honfleur_drb_eco,timed_endpoints,76338
+honfleur_drb_eco,wire_length_um,641494
