@@ -12,9 +12,11 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: passed"
 
-# The ECO's design and bench follow the layout part, which ends well before the mutants.
 ci-layout:
-	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan ci-eco-function
+	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
+
+# With the ECO's design and bench after the layout part, CI took 20.3 minutes alone (record r37), over its budget
+# of 20, since the bench shared the cores with the mutants. They run in make signoff, in the ECO's sign-off.
 
 ci-eco-function: eco-source
 	signoff run signoff/$(TOP)_eco.toml -j $(CI_ECO_CORES) --only design,bench --out $(CI_OUT)/eco_function

@@ -83,4 +83,5 @@ r33    Output clip bias model      model only          n/a      n/a      n/a    
 r34    Drop on VDD in release 1.4  sign-off report     +73.8    0        +7.9      2         0      11,128
 r35    Clip ECO on release 1.4     GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 r36    Release 1.5, clean build    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
+r37    Release 1.5, release run    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
