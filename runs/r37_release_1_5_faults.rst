@@ -51,4 +51,13 @@ and bench in CI after the layout part:
 CI passed in 20.3 minutes, over its budget of 20. The mutants alone took 1,001 s in CI of release 1.4 (record r31)
 and 1,212 s here, sharing the cores with the ECO's bench. The ECO's design and bench were therefore taken out of
 ``make ci`` again; they run in ``make signoff`` with the rest of the ECO's sign-off (run r36). CI without them is
-release 1.4's content, measured at 16.8 minutes in record r31.
+release 1.4's content. A clean clone of commit bb86357, which holds that change, ran ``.ci/run`` alone in the same
+way and passed in 18.3 minutes:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1091 s
+    ci: passed
+    ci rc=0 seconds=1097
+
+The mutants took 90 s longer than in record r31 with the same content.
