@@ -7,8 +7,6 @@ NETLIST ?= $(SYNTH_NETLIST)
 SDC ?= constraints/func.sdc
 MODE_SDCS ?= $(wildcard constraints/*.sdc)
 RUN ?= build/flow/main
-# release 1.5's layout, an ECO on this flow's routed layout, has no flow stages of its own
-ECO_RUN ?= build/flow/eco
 THREADS ?= 4
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) FLOW_RESULTS=$(abspath $(RUN)) \
   FLOW_HOOKS=$(abspath $(PNR_HOOKS))
@@ -31,7 +29,6 @@ endef
 
 .PHONY: floorplan pdn spares scan stitch place cts reorder groute route skew shift-hold finish eco gds image route-image readme-image ci-flow early check-floorplan clean-flow FORCE
 
-ifneq ($(RUN),$(ECO_RUN))
 $(RUN)/floorplan.stamp: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macro_tracks.tcl)
 $(RUN)/pdn.stamp: $(RUN)/floorplan.stamp FORCE
@@ -109,8 +106,6 @@ $(RUN)/6_final.odb: $(RUN)/eco.stamp $(RUN)/6_6_eco.odb
 	$(call stage,flow/eco.tcl,6_final,$(ECO_ENV) FLOW_ECO_IN=6_6_eco FLOW_ECO_OUT=6_final \
 	  FLOW_ECO_SDC=$(abspath constraints/shift.sdc))
 
-endif
-
 # The merge takes the kit's technology and cell LEFs by full path, since a technology file's LEF
 # paths count from the DEF's folder. The SRAMs ship without a layout and stay as their LEF abstract.
 KIT = $(FLOW_HOME)/platforms/asap7
@@ -186,6 +181,5 @@ include model/model.mk
 include scripts/checks.mk
 include ci.mk
 include handoff.mk
-include eco/eco.mk
 include tests/cases/mutant_compare.mk
 include scripts/breakdown.mk

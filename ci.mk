@@ -2,7 +2,7 @@
 # netlist with the RTL, early sign-off on the placed layout and the floorplan targets
 CI_OUT ?= build/signoff/ci
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-eco-function
+.PHONY: ci ci-function ci-layout ci-equivalence
 
 # The function checks took 19 of CI's 21.7 minutes alone on the machine (record r24), most of it mutants, so the
 # layout part runs beside them. With the mutants on the cores that the layout part leaves, CI took 20.4 minutes
@@ -15,14 +15,7 @@ ci:
 ci-layout:
 	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
 
-# With the ECO's design and bench after the layout part, CI took 20.3 minutes alone (record r37), over its budget
-# of 20, since the bench shared the cores with the mutants. They run in make signoff, in the ECO's sign-off.
-
-ci-eco-function: eco-source
-	signoff run signoff/$(TOP)_eco.toml -j $(CI_ECO_CORES) --only design,bench --out $(CI_OUT)/eco_function
-
 CI_CORES ?= $(shell nproc)
-CI_ECO_CORES ?= 4
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function

@@ -84,7 +84,7 @@
       "+test=catchup",
       "+test=window",
       "+test=secded,resync,triggers",
-      "+test=random,ties +seed=4"
+      "+test=random,ties,clips +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

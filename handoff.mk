@@ -25,11 +25,9 @@ endef
 .PHONY: views handoff handoff-views handoff-figures read-back signoff signoff-run equivalence-final pin-table
 
 # side outputs of the spare, clock tree and scan order stages
-ifneq ($(RUN),$(ECO_RUN))
 $(RUN)/spare_cells_placed.txt: $(RUN)/2_1_spares.odb ;
 $(RUN)/scan_chains.txt: $(RUN)/6_1_reorder.odb ;
 $(RUN)/hold_cells_shift.txt $(RUN)/hold_cells_reorder.txt: $(RUN)/6_1_reorder.odb ;
-endif
 
 $(HANDOFF)/$(TOP).odb: $(FINAL_DB)
 	@mkdir -p $(HANDOFF)
@@ -182,10 +180,8 @@ read-back:
 
 # Every step runs, even after one has failed, and the run fails if any did. Each step is a make of
 # its own, so that make -n lists the steps' commands without running the sign-off. The hand-off's
-# figures come from the sign-off's extraction, so the hand-off follows the sign-off run. Release 1.4 is
-# built and signed off first, and release 1.5 is then made from its routed layout and signed off.
-SIGNOFF_STEPS = synth gds equivalence-final signoff-run handoff read-back own-checks \
-  eco-synth eco-gds eco-scan-chains eco-layer-diff eco-equivalence eco-signoff-run eco-handoff eco-read-back eco-own-checks
+# figures come from the sign-off's extraction, so the hand-off follows the sign-off run.
+SIGNOFF_STEPS = synth gds equivalence-final signoff-run handoff read-back own-checks
 
 signoff:
 	@status=0; results=""; \
@@ -198,7 +194,7 @@ signoff:
 	done; \
 	echo; echo "signoff summary"; \
 	for result in $$results; do echo "$$result" | awk -F: '{ printf "  %-16s %s\n", $$1, $$2 }'; done; \
-	for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; do \
+	for log in $(SIGNOFF_OUT).log; do \
 	  test -f $$log && echo "  verdict          $$(tail -1 $$log)" || { echo "  verdict          none in $$log"; status=1; }; \
 	done; \
 	exit $$status

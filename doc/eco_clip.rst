@@ -1,6 +1,12 @@
 Release 1.5: symmetric clip
 ===========================
 
+.. note::
+
+   This plan describes release 1.5 as it was built, commit dc085d8. The clip has since moved into the RTL and the
+   testbench; ``eco/`` and ``signoff/honfleur_drb_eco.toml`` left the tree with that change and are found in
+   that commit, from which release 1.5 is rebuilt.
+
 Release 1.5 changes the requantizer's clip from [-128, 127] to [-127, 127], so that the level -128 (0x80) never
 leaves the block and the link formatter can use it to mark a blanked sample. Run r33 gives the reason in figures:
 on a symmetric input that clips, the old clip moves the mean output towards the negative rail by the share of

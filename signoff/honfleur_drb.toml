@@ -42,3 +42,34 @@ name = "requantizer_tie_after_saturation"
 patch = "tests/cases/requantizer_tie_after_saturation.patch"
 fails = "bench"
 release = true
+
+# bugs planted in the requantizer's symmetric clip, which the bench's run of clip cases must catch
+[[fault]]
+name = "requantizer_clip_low_rail_0x80"
+patch = "tests/cases/requantizer_clip_low_rail_0x80.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_saturated_only"
+patch = "tests/cases/requantizer_clip_saturated_only.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_fixup_ignores_bit7"
+patch = "tests/cases/requantizer_clip_fixup_ignores_bit7.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_detect_short"
+patch = "tests/cases/requantizer_clip_detect_short.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_high_rail_0x7e"
+patch = "tests/cases/requantizer_clip_high_rail_0x7e.patch"
+fails = "bench"
+release = true

@@ -910,10 +910,11 @@ package honfleur_drb_model_pkg;
       if (product[15:0] == 16'h8000 && scaled[0])
         scaled--;
 
+      // symmetric clip, so -128 (0x80) never leaves the block
       if (scaled > 127)
         return 8'd127;
-      if (scaled < -128)
-        return 8'h80;
+      if (scaled < -127)
+        return 8'h81;
       return 8'(scaled);
     endfunction
 
