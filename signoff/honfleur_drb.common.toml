@@ -1,14 +1,6 @@
-# The parts of the sign-off configuration that release 1.2 and the 1.3 change share. Each including
-# configuration sets the variables layout, synth, source and design.
+# The parts of the sign-off configuration that the two speed grades share. Each including configuration
+# sets its modes and the variables layout, synth, source and design.
 related_clocks = [["core_clk", "ing_clk"], ["scan_clk_core", "scan_clk_ing", "scan_clk_out"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # port budgets that the specification's interface gives beside the locked ones
 [[timing.port]]
@@ -270,6 +262,68 @@ sources.VSS = [
 figure = "hold_slack_ns"
 min = 0.006
 
+# bugs planted in the requantizer's rounding half to even, which the bench's run of ties must catch
+[[fault]]
+name = "requantizer_half_up"
+patch = "tests/cases/requantizer_half_up.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_low_byte_stuck"
+patch = "tests/cases/requantizer_low_byte_stuck.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_tie_byte_short"
+patch = "tests/cases/requantizer_tie_byte_short.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_even_negative_only"
+patch = "tests/cases/requantizer_even_negative_only.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_tie_after_saturation"
+patch = "tests/cases/requantizer_tie_after_saturation.patch"
+fails = "bench"
+release = true
+
+# bugs planted in the requantizer's symmetric clip, which the bench's run of clip cases must catch
+[[fault]]
+name = "requantizer_clip_low_rail_0x80"
+patch = "tests/cases/requantizer_clip_low_rail_0x80.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_saturated_only"
+patch = "tests/cases/requantizer_clip_saturated_only.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_fixup_ignores_bit7"
+patch = "tests/cases/requantizer_clip_fixup_ignores_bit7.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_detect_short"
+patch = "tests/cases/requantizer_clip_detect_short.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "requantizer_clip_high_rail_0x7e"
+patch = "tests/cases/requantizer_clip_high_rail_0x7e.patch"
+fails = "bench"
+release = true
+
 # own checks, each on a copy of the layout, netlist or RTL damaged by a script in tests/cases
 [[fault]]
 name = "scan_chain_short_by_one"
@@ -298,7 +352,7 @@ release = true
 [[fault]]
 name = "ing_clock_root_delayed"
 build = "make own-case CASE=late_ing_clock_root OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
-command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+command = "make own-clock-tree OWN_SDC=$func_sdc OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
 says = "goal 30 ps FAIL"
 needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
 release = true
@@ -306,7 +360,7 @@ release = true
 [[fault]]
 name = "out_clock_root_delayed"
 build = "make own-case CASE=slow_out_clock_root OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
-command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+command = "make own-clock-tree OWN_SDC=$func_sdc OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
 says = "limit 350 ps FAIL"
 needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
 release = true
@@ -314,7 +368,7 @@ release = true
 [[fault]]
 name = "out_register_clock_late"
 build = "make own-case CASE=late_out_register_clock OWN_RUN=$layout OWN_CASE_DEF=$layout/6_final.def OWN_DIR=build/own_fault"
-command = "make own-clock-tree OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
+command = "make own-clock-tree OWN_SDC=$func_sdc OWN_RUN=$layout OWN_DIR=build/own_fault OWN_CORNERS=SS SIGNOFF_LAYOUT=$layout/6_final.def SIGNOFF_SPEF=$layout/handoff/honfleur_drb_CORNER.spef"
 says = "limit 80 ps FAIL"
 needs = ["$layout/6_final.def", "$layout/handoff/honfleur_drb_SS.spef"]
 release = true
