@@ -20,7 +20,7 @@ RTL_FILES ?= $(if $(strip $(DESIGN_FILES)),$(DESIGN_FILES),$(wildcard rtl/*_pkg.
 
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC ?= constraints/func_1250.sdc
 
 # synthesis
 $(SYNTH_NETLIST): tools/synth.tcl tools/libraries.tcl tools/synth_timing.tcl $(SYNTH_SDC) $(RTL_FILES)
