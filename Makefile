@@ -4,14 +4,17 @@ include tools/tools.mk
 .DEFAULT_GOAL := handoff
 
 NETLIST ?= $(SYNTH_NETLIST)
-SDC ?= constraints/func.sdc
+# The layout is closed at the 1.25 GHz grade; its constraints cover the 1.125 GHz grade too, whose own
+# constraints (func.sdc, shift.sdc) the sign-off of that grade reads.
+SDC ?= constraints/func_1250.sdc
+SHIFT_SDC ?= constraints/shift_1250.sdc
 MODE_SDCS ?= $(wildcard constraints/*.sdc)
 RUN ?= build/flow/main
 THREADS ?= 4
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(SDC)) FLOW_RESULTS=$(abspath $(RUN)) \
-  FLOW_HOOKS=$(abspath $(PNR_HOOKS))
+  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) FLOW_HOOKS=$(abspath $(PNR_HOOKS))
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(PNR_HOOKS)
-TIMING_COMMON = flow/settings.tcl flow/load_corners.tcl flow/reports.tcl $(PNR_HOOKS) $(SDC)
+TIMING_COMMON = flow/settings.tcl flow/load_corners.tcl flow/repair_procs.tcl flow/reports.tcl $(PNR_HOOKS) $(SDC)
 
 # A stage runs again only when the content of its inputs changes: each stamp holds a hash of the
 # inputs and of the stamp before it, and is rewritten only when that hash differs.
@@ -44,7 +47,7 @@ $(RUN)/place.stamp: $(RUN)/stitch.stamp FORCE
 $(RUN)/cts.stamp: $(RUN)/place.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/cts.tcl)
 $(RUN)/reorder.stamp: $(RUN)/cts.stamp FORCE
-	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/scan_reorder.tcl)
+	$(call stamp,$@,$< $(TIMING_COMMON) $(SHIFT_SDC) flow/scan_reorder.tcl)
 $(RUN)/groute.stamp: $(RUN)/reorder.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/global_route.tcl)
 $(RUN)/route.stamp: $(RUN)/groute.stamp FORCE
@@ -52,11 +55,11 @@ $(RUN)/route.stamp: $(RUN)/groute.stamp FORCE
 $(RUN)/skew.stamp: $(RUN)/route.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/crossing_skew.tcl)
 $(RUN)/shift.stamp: $(RUN)/skew.stamp FORCE
-	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/shift_hold.tcl)
+	$(call stamp,$@,$< $(TIMING_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl)
 $(RUN)/finish.stamp: $(RUN)/shift.stamp FORCE
 	$(call stamp,$@,$< $(TIMING_COMMON) flow/finish.tcl)
 $(RUN)/eco.stamp: $(RUN)/finish.stamp FORCE
-	$(call stamp,$@,$< $(TIMING_COMMON) constraints/shift.sdc flow/eco.tcl)
+	$(call stamp,$@,$< $(TIMING_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/load_scenes.tcl flow/repair_procs.tcl)
 
 $(RUN)/1_floorplan.odb: $(RUN)/floorplan.stamp
 	$(call stage,flow/floorplan.tcl,1_floorplan)
@@ -98,13 +101,12 @@ $(ECO_EXTRACTION)/parasitics/FF.spef: $(RUN)/finish.stamp $(RUN)/6_5_finish.odb
 	  > $(RUN)/eco_extraction.log 2>&1 || { tail -5 $(RUN)/eco_extraction.log; exit 1; }
 	test -f $@
 
-ECO_ENV = FLOW_CORNERS=FF FLOW_SPEF=$(abspath $(ECO_EXTRACTION))/parasitics/FF.spef
+ECO_ENV = FLOW_CORNERS="SS FF" FLOW_SPEF_DIR=$(abspath $(ECO_EXTRACTION))/parasitics FLOW_ECO_SDC=$(abspath $(SDC)) \
+  FLOW_ECO_SHIFT_SDC=$(abspath $(SHIFT_SDC))
 $(RUN)/6_6_eco.odb: $(RUN)/eco.stamp $(RUN)/6_5_finish.odb $(ECO_EXTRACTION)/parasitics/FF.spef
-	$(call stage,flow/eco.tcl,6_6_eco,$(ECO_ENV) FLOW_ECO_IN=6_5_finish FLOW_ECO_OUT=6_6_eco \
-	  FLOW_ECO_SDC=$(abspath constraints/func.sdc))
+	$(call stage,flow/eco.tcl,6_6_eco,$(ECO_ENV) FLOW_ECO_IN=6_5_finish FLOW_ECO_OUT=6_6_eco)
 $(RUN)/6_final.odb: $(RUN)/eco.stamp $(RUN)/6_6_eco.odb
-	$(call stage,flow/eco.tcl,6_final,$(ECO_ENV) FLOW_ECO_IN=6_6_eco FLOW_ECO_OUT=6_final \
-	  FLOW_ECO_SDC=$(abspath constraints/shift.sdc))
+	$(call stage,flow/eco.tcl,6_final,$(ECO_ENV) FLOW_ECO_IN=6_6_eco FLOW_ECO_OUT=6_final)
 
 # The merge takes the kit's technology and cell LEFs by full path, since a technology file's LEF
 # paths count from the DEF's folder. The SRAMs ship without a layout and stay as their LEF abstract.

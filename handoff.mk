@@ -22,7 +22,8 @@ define view_session
 	  || { rm -f $@; tail -20 $(2); exit 1; }
 endef
 
-.PHONY: views handoff handoff-views handoff-figures read-back signoff signoff-run equivalence-final pin-table
+.PHONY: views handoff handoff-views handoff-figures read-back signoff signoff-run signoff-run-1250 own-checks-1250 \
+  equivalence-final pin-table
 
 # side outputs of the spare, clock tree and scan order stages
 $(RUN)/spare_cells_placed.txt: $(RUN)/2_1_spares.odb ;
@@ -180,8 +181,9 @@ read-back:
 
 # Every step runs, even after one has failed, and the run fails if any did. Each step is a make of
 # its own, so that make -n lists the steps' commands without running the sign-off. The hand-off's
-# figures come from the sign-off's extraction, so the hand-off follows the sign-off run.
-SIGNOFF_STEPS = synth gds equivalence-final signoff-run handoff read-back own-checks
+# figures come from the sign-off's extraction, so the hand-off follows the sign-off run. The one layout
+# is signed off and checked under each speed grade's configuration.
+SIGNOFF_STEPS = synth gds equivalence-final signoff-run signoff-run-1250 handoff read-back own-checks own-checks-1250
 
 signoff:
 	@status=0; results=""; \
@@ -194,7 +196,7 @@ signoff:
 	done; \
 	echo; echo "signoff summary"; \
 	for result in $$results; do echo "$$result" | awk -F: '{ printf "  %-16s %s\n", $$1, $$2 }'; done; \
-	for log in $(SIGNOFF_OUT).log; do \
+	for log in $(SIGNOFF_OUT).log $(SIGNOFF_OUT_1250).log; do \
 	  test -f $$log && echo "  verdict          $$(tail -1 $$log)" || { echo "  verdict          none in $$log"; status=1; }; \
 	done; \
 	exit $$status
@@ -209,6 +211,20 @@ signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -1 $(SIGNOFF_OUT).log | grep -q '^SIGNOFF PASS'
+
+# the 1.25 GHz grade, on the same layout
+SIGNOFF_CONFIG_1250 ?= signoff/$(TOP)_1250.toml
+SIGNOFF_OUT_1250 ?= build/signoff/$(TOP)_1250
+signoff-run-1250:
+	@mkdir -p $(dir $(SIGNOFF_OUT_1250))
+	signoff run $(SIGNOFF_CONFIG_1250) -D layout=$(RUN) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_1250) 2>&1 | tee $(SIGNOFF_OUT_1250).log
+	@tail -1 $(SIGNOFF_OUT_1250).log | grep -q '^SIGNOFF PASS'
+
+# the own checks under the 1.25 GHz grade's constraints, design file and sign-off extraction
+own-checks-1250:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks OWN_DIR=build/own_1250 \
+	  OWN_SDC=constraints/func_1250.sdc OWN_DESIGN=design_1250.json \
+	  SIGNOFF_LAYOUT=$(SIGNOFF_OUT_1250)/layout/final.def SIGNOFF_PARASITICS=$(SIGNOFF_OUT_1250)/parasitics
 
 # the pin table of the integration notes, from the routed layout
 pin-table:

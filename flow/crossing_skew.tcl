@@ -98,7 +98,9 @@ for {set round 0} {$round < $crossing_rounds} {incr round} {
 
   # Early crossing registers of each side, by leaf, go behind a delay buffer that brings them up to the
   # later side's latest, once a pad at the root is routed. The reference then stays, so that no round
-  # raises it. The buffer's wires are not yet routed when its size is chosen, and add a few ps.
+  # raises it. The buffer's wires are not yet routed when its size is chosen, and add a few ps. The
+  # smallest buffer adds about 20 ps, more than the window, so a leaf may end up to crossing_overshoot
+  # past the reference where no size lands below it (run r38).
   if {!$padded && ![info exists reference]} {
     set reference [expr {max([lindex [side_range $latencies core_clk] 2], [lindex [side_range $latencies ing_clk] 2])}]
   }
@@ -132,7 +134,7 @@ for {set round 0} {$round < $crossing_rounds} {incr round} {
       set goal [expr {$reference - $crossing_wire_allowance}]
       lassign [keep_best_cell $driver {expr {abs($goal - [latest_latency $pins $clock])}}] cell miss
       set after [latest_latency $pins $clock]
-      if {$driver ne "" && ($after > $goal + 1.0 || $after < $before + 1.0)} {
+      if {$driver ne "" && ($after > $reference + $crossing_overshoot || $after < $before + 1.0)} {
         remove_buffers [list $driver]
         puts $report [format "  %s leaf %s: no delay cell fits (%d registers at %.1f ps)" $clock $net [llength $pins] $before]
         continue

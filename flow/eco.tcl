@@ -1,26 +1,35 @@
-source [file join [file dirname [info script]] load_corners.tcl]
+# Last hold repair, on the sign-off's own extraction of the finished layout, in one session of both
+# modes at SS and FF. The flow's extraction has read scan hops up to 8 ps better than the sign-off's
+# (run r21), which no margin of the repairs before can cover without padding thousands of ends. With
+# each mode in a session of its own, shift's hold repair sized cells on functional paths with no view of
+# their setup at SS, and cost up to 100 ps there (run r38). Nets that an earlier round added are not in
+# the extraction and are read without wires.
+set timing_modes {func shift}
+source [file join [file dirname [info script]] load_scenes.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-# Last hold repair, on the sign-off's own extraction of the finished layout at the fast corner, in one
-# session a mode. The flow's extraction has read scan hops up to 8 ps better than the sign-off's (run r21),
-# which no margin of the repairs before can cover without padding thousands of ends. Nets that the session
-# of the first mode adds are not in the extraction, and the second reads them without wires.
 set stage_in $::env(FLOW_ECO_IN)
 set stage_out $::env(FLOW_ECO_OUT)
 read_db $results_dir/$stage_in.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_ECO_SDC)
-set_propagated_clock [all_clocks]
+read_sdc -mode func $::env(FLOW_ECO_SDC)
+read_sdc -mode shift $::env(FLOW_ECO_SHIFT_SDC)
+foreach corner $timing_corners {
+  read_spef -name $corner [file join $::env(FLOW_SPEF_DIR) $corner.spef]
+}
+define_mode_scenes
+in_each_mode {set_propagated_clock [all_clocks]}
+set_mode func
 source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_tree_layers -]
-read_spef $::env(FLOW_SPEF)
 
 set report [open $results_dir/$stage_out.rpt w]
-puts $report "mode [file rootname [file tail $::env(FLOW_ECO_SDC)]]"
+set slow_scene func_[lindex $timing_corners 0]
+set fast_corner func_$fast_corner
+puts $report "before"
+write_timing_report $report $slow_scene $fast_corner
 set cells_before [lsort [instance_names]]
-puts $report [format "before: worst hold %s %.1f ps, worst setup %.1f ps" $fast_corner \
-  [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
 remove_fillers
 global_route -start_incremental
@@ -29,6 +38,8 @@ mend_shift_path_launches $report $eco_hold_margin
 repair_hold_outside_shift_paths $eco_hold_margin
 detailed_placement
 global_route -end_incremental
+puts $report "after, new nets without wires"
+write_timing_report $report $slow_scene $fast_corner
 set_thread_count $route_thread_count
 detailed_route -output_drc $results_dir/${stage_out}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 set_thread_count $thread_count

@@ -19,6 +19,51 @@ add_pdn_stripe -grid core -layer $mesh_layer_horizontal -width $mesh_width -spac
   -pitch $mesh_pitch -offset [expr {$mesh_spacing / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core -layer $mesh_layer_vertical -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_spacing / 2}] -extend_to_core_ring
+
+# Rows that end against a macro's halo are fed at that end by a strap pair of their own, since the
+# regular straps can land over the halo and leave the last few um of rail fed from one side only.
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set core_box [$block getCoreArea]
+set core_left [expr {[$core_box xMin] / double($block_dbu)}]
+set core_right [expr {[$core_box xMax] / double($block_dbu)}]
+set row_end_pairs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($block_dbu) - $macro_halo}]
+  set east [expr {[$box xMax] / double($block_dbu) + $macro_halo}]
+  foreach {start direction} [list [expr {$west - $row_end_inset - $pair_width}] -1 [expr {$east + $row_end_inset}] 1] {
+    if {$start < $core_left + $pair_width || $start + $pair_width > $core_right - $pair_width} {
+      continue
+    }
+
+    # clear of the regular pairs, moving into the rows
+    set clear 0
+    while {!$clear} {
+      set clear 1
+      set phase [expr {fmod($start - $core_left - $strap_pitch / 4, $strap_pitch)}]
+      if {$phase < 0} {
+        set phase [expr {$phase + $strap_pitch}]
+      }
+      if {$phase < $pair_width + $strap_spacing || $phase > $strap_pitch - $pair_width - $strap_spacing} {
+        set clear 0
+        set start [expr {$start + $direction * $strap_spacing}]
+      }
+    }
+    set start [expr {round($start / $strap_spacing * 8) * $strap_spacing / 8}]
+    if {[lsearch -real $row_end_pairs $start] < 0} {
+      lappend row_end_pairs $start
+    }
+  }
+}
+foreach start [lsort -real $row_end_pairs] {
+  add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset [expr {$start - $core_left}] -number_of_straps 1 -extend_to_core_ring
+}
+puts [format "row end strap pairs: %d" [llength $row_end_pairs]]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 $strap_layer] -max_columns $stack_max_columns
 add_pdn_connect -grid core -layers [list $strap_layer $mesh_layer_horizontal] -cut_pitch $cut_pitch_m6_m7

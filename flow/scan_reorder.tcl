@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # is repaired in shift and then in the functional mode.
 read_db $results_dir/6_1_cts.odb
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -signal -layer $signal_wire_layer

@@ -101,6 +101,7 @@ set strap_layer M7
 set strap_width 0.288
 set strap_spacing 0.288
 set strap_pitch 5.4
+set row_end_inset 0.1
 set mesh_layer_horizontal M8
 set mesh_layer_vertical M9
 set mesh_width 2.0
@@ -211,7 +212,7 @@ set clock_tree_layers {M4 M7}
 set port_buffer BUFx4_ASAP7_75t_L
 set timing_corners {SS FF}
 set fast_corner FF
-# The last stage times the fast corner alone, on the sign-off's own extraction.
+# The last stages time the corners that they are given, on the sign-off's own extraction.
 if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
   set timing_corners $::env(FLOW_CORNERS)
 }
@@ -233,6 +234,7 @@ set crossing_tree_lead 20
 set crossing_skew_target 20
 set crossing_window 16
 set crossing_wire_allowance 3
+set crossing_overshoot 2
 set crossing_rounds 3
 set crossing_delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set macro_clock_lead 30

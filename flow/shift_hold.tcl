@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # that shift clocks together: their hold is repaired here, under the shift constraints alone.
 read_db $results_dir/6_3_skew.odb
 set ::clock_tree_built 1
-read_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+read_sdc $::env(FLOW_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells

@@ -81,7 +81,7 @@ foreach pin {D SI} {
 }
 
 # hold on the hops, in each mode
-foreach {mode sdc} [list func $::env(FLOW_SDC) shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]] {
+foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   set pins [lmap inst $history {get_pins [$inst getName]/D}]
