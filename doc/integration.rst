@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places 24 ``honfleur_drb`` slices between the search block and the link
 formatters. The block is flat, holds 12 SRAM macros, and is closed for setup and hold in functional and scan shift
-modes at SS, TT and FF.
+modes at SS, TT and FF. From release 1.6 it comes in two speed grades, 1.125 GHz and 1.25 GHz, from one layout.
 
 Releases and views
 ------------------
@@ -13,10 +13,10 @@ metal-only ECO: the requantizer's output is clipped to [-127, 127], so that the 
 block and can mark a blanked sample in the link format. Every cell of release 1.4 stands in its place with its
 size, fill and ties included, and six of its spare gates (cluster ``spare_fir_10``) now carry the clip. Only the
 masks of V1, M2, V2, M3, V3, M4, V4 and M5 change; the base layers, V0, M1 and every layer from V5 up are release
-1.4's, shape for shape (list ``honfleur_drb_changed_layers.tsv``). ``make signoff`` builds release 1.4, then the
-ECO, and writes release 1.5's hand-off set into ``build/flow/eco/handoff`` and release 1.4's into
-``build/flow/main/handoff``. An earlier release is rebuilt from its own commit with ``make signoff`` in a fresh
-clone:
+1.4's, shape for shape (list ``honfleur_drb_changed_layers.tsv`` in release 1.5's hand-off set). ``make signoff``
+of release 1.5's commit builds release 1.4, then the ECO, and writes release 1.5's hand-off set into
+``build/flow/eco/handoff`` and release 1.4's into ``build/flow/main/handoff``. Every release is rebuilt from its
+own commit with ``make signoff`` in a fresh clone:
 
 =======  ========  ==========================================  ================
 release  commit    requantizer output                          figures
@@ -47,6 +47,34 @@ scan chains, order and polarity             new in every chain        release 1.
 Release 1.4 was a new layout of the block against release 1.3, with the RTL itself rounding half to even, the
 clocks aligned at the crossing registers and the spare cells built in. Its die is slightly wider than release
 1.3's, pins moved on the west, north and east edges, and its chains were stitched and ordered anew.
+
+Speed grades
+------------
+
+From release 1.6 the block comes in two speed grades, or bins, with ``core_clk`` at 1.125 GHz (888.889 ps) or
+1.25 GHz (800 ps) and ``ing_clk`` at a quarter of it. ``out_clk``, the tester clocks, the port budgets, the pins and
+the outline are the same in both. One layout and one netlist serve both bins: the layout is closed under the 1.25
+GHz grade's constraints and signed off on the same routed layout under each grade's configuration, so a die of
+either bin takes the same GDS, LEF, netlist and parasitics. The bins differ only in the constraints and the timing
+views that the chip times the block with:
+
+===========  =====  ==================================  =========================================
+grade        mode   block's constraints                 hand-off constraints and timing views
+===========  =====  ==================================  =========================================
+1.125 GHz    func   ``constraints/func.sdc``            ``honfleur_drb_func_CORNER.sdc``, ``.lib``
+1.125 GHz    shift  ``constraints/shift.sdc``           ``honfleur_drb_shift_CORNER.sdc``, ``.lib``
+1.25 GHz     func   ``constraints/func_1250.sdc``       ``honfleur_drb_func_1250_CORNER.sdc``, ``.lib``
+1.25 GHz     shift  ``constraints/shift_1250.sdc``      ``honfleur_drb_shift_1250_CORNER.sdc``, ``.lib``
+===========  =====  ==================================  =========================================
+
+CORNER is SS, TT or FF. The 1.25 GHz grade's constraints differ from the 1.125 GHz grade's in the clock periods,
+the setup uncertainties (3% of each period) and the bounds of one period, and every port budget is the same in ns.
+Every setup check is tighter at 1.25 GHz and every hold check is the same at both, as the plan derives (section
+"Speed grades"). The sign-off configurations are ``signoff/honfleur_drb.toml`` for 1.125 GHz and
+``signoff/honfleur_drb_1250.toml`` for 1.25 GHz, and ``make signoff`` runs both.
+
+The figures in these notes are those of release 1.5 at 1.125 GHz (runs r31 and r36) unless a section says
+otherwise. Release 1.6's figures, for its layout and for each grade, come from its release run.
 
 Outline
 -------
@@ -135,18 +163,23 @@ VSS    y = 129.6 um (three quarters)  the same x
 Each bump is a 16 um pad on M9 that meets every strap of its net under it. With the macros at 4.5 mW per ring
 bank and 3 mW per tap macro and the cells at the workload's activity, the drop was 2.03% on VDD and 1.78% on
 VSS in run r31, both at ``core_clk`` leaf buffers, against 3% for the block alone. The block takes the whole 3%.
+For the 1.25 GHz grade the macros are counted at 5.0 mW per ring bank and 3.334 mW per tap macro (53.3 mW against
+48 mW) and the cells at that grade's activity, about 11% more power in both, and the drop is expected to rise
+about with the current. Release 1.6's grid adds a VDD and VSS strap pair at each row end beside a macro, where
+release 1.4's worst drop on VDD sat. The sign-off measures the drop of release 1.6 at each grade's power.
 Where the chip's own grid drops too, the two add, and the chip must share the limit out between the levels.
 
 Clocks
 ------
 
-=========  ============  ============================  ========================================================
-port       frequency     source                        notes
-=========  ============  ============================  ========================================================
-core_clk   1.125 GHz     fabric PLL                    north edge, middle
-ing_clk    281.25 MHz    core_clk divided by 4         rising edges coincide with every fourth core_clk edge
-out_clk    390.625 MHz   link PLL                      asynchronous to the other two
-=========  ============  ============================  ========================================================
+=========  =====================  ======================  ====================================================
+port       frequency              source                  notes
+=========  =====================  ======================  ====================================================
+core_clk   1.125 or 1.25 GHz,     fabric PLL              north edge, middle
+           by grade
+ing_clk    281.25 or 312.5 MHz    core_clk divided by 4   rising edges coincide with every fourth core_clk edge
+out_clk    390.625 MHz            link PLL                asynchronous to the other two, in both grades
+=========  =====================  ======================  ====================================================
 
 ``ing_clk`` must come from the same PLL as ``core_clk``, divided by four at the top, with its rising edges
 coinciding with ``core_clk``'s at the block's ports. Every path between the two is timed at one core period. The
@@ -221,8 +254,9 @@ Search block
 ------------
 
 The search block's trigger queue may rely on a handshake within 6 core cycles of each trigger's first cycle while
-the core domain is out of reset, back-to-back triggers included. It holds ``trig_valid`` and ``trig_data``
-unchanged until the handshake.
+the core domain is out of reset, back-to-back triggers included. The bound is counted in core cycles at both
+grades, so it is 5.33 ns at 1.125 GHz and 4.8 ns at 1.25 GHz. The search block holds ``trig_valid`` and
+``trig_data`` unchanged until the handshake.
 
 Scan
 ----
@@ -304,7 +338,8 @@ Hand-off files
 --------------
 
 ``make`` writes the hand-off views of a layout run into ``handoff/`` beside it, and ``make read-back`` reads
-them back as described below.
+them back as described below. One set serves both speed grades: the layout views, the netlist and the parasitics
+are common, and the constraints and timing views come for each mode, corner and grade.
 
 ===================================  ===========================================================
 file                                 content
@@ -314,13 +349,13 @@ file                                 content
 ``honfleur_drb.lef``                 abstract: pins at the edges, M9 supply straps, M1 to M9 closed
 ``honfleur_drb.v``                   netlist without fill, decap and tap cells
 ``honfleur_drb_CORNER.spef``         the sign-off's parasitics at SS, TT and FF
-``honfleur_drb_MODE_CORNER.sdc``     constraints of func and shift at each corner, self-contained
-``honfleur_drb_MODE_CORNER.lib``     timing view of func and shift at each corner
+``honfleur_drb_MODE_CORNER.sdc``     constraints of each mode at each corner, self-contained, with MODE
+                                     ``func`` and ``shift`` (1.125 GHz) or ``func_1250`` and
+                                     ``shift_1250`` (1.25 GHz)
+``honfleur_drb_MODE_CORNER.lib``     timing view of each mode at each corner
 ``honfleur_drb_scan_chains.txt``     scan chain order
 ``honfleur_drb_spare_cells.tsv``     spare cells with cell, place, column, kind, clock and state
-``honfleur_drb_figures.rst``         timing and hold-cell figures, the tables below
-``honfleur_drb_changed_layers.tsv``  release 1.5 alone: each GDS layer with its shapes in release 1.4
-                                     and 1.5, the area that differs and whether it changed
+``honfleur_drb_figures.rst``         timing and hold-cell figures, the tables below, for every mode
 ===================================  ===========================================================
 
 Each timing view was written in a session of its own, with one corner loaded, from constraints without a
@@ -329,8 +364,9 @@ driving cell.
 Timing and hold cells
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off's extraction of run r31, each mode and corner timed alone under the hand-off constraints (ps). The
-setup figure of func at SS rests on a path through an SRAM and is an estimate:
+The sign-off's extraction of run r31, each mode and corner timed alone under the hand-off constraints (ps), at
+1.125 GHz. Release 1.6's figures file holds the same table for all four modes, from its release run. The setup
+figure of func at SS rests on a path through an SRAM and is an estimate:
 
 =====  ======  ===============  =========  =============  ========  ========  ============
 mode   corner  setup WNS        setup TNS  setup failing  hold WNS  hold TNS  hold failing

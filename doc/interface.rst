@@ -9,31 +9,35 @@ numbers (range -2^23 to 2^23-1).
 Ports
 -----
 
-===============  =====  ==========  ==========  ================================================================
-port             dir    width       clock       use
-===============  =====  ==========  ==========  ================================================================
-core_clk         in     1                       core clock, 1.125 GHz
-ing_clk          in     1                       ingest clock, core_clk divided by 4 at the top, rising edges
-                                                aligned with every fourth core_clk edge
-out_clk          in     1                       output clock, 390.625 MHz, asynchronous to the other two
-core_rst_n       in     1           async       core domain reset, active low
-ing_rst_n        in     1           async       ingest domain reset, active low
-out_rst_n        in     1           async       output domain reset, active low
-ing_valid        in     1           ing_clk     ``ing_data`` holds a stream word
-ing_data         in     32          ing_clk     stream word
-trig_valid       in     1           core_clk    a trigger is presented
-trig_data        in     64          core_clk    trigger word
-trig_ready       out    1           core_clk    high for one cycle, the handshake cycle
-trig_accept      out    1           core_clk    decision, read in the handshake cycle
-out_valid        out    1           out_clk     ``out_data`` carries a word in this cycle
-out_data         out    64          out_clk     output word
-out_ctrl         out    1           out_clk     the word is a header or trailer, not sample data
-out_credit       in     1           out_clk     a credit is offered
-out_credit_ready out    1           out_clk     high while credits can be taken (output domain out of reset)
-scan_en          in     1           static      0 in functional mode, 1 in scan shift
-scan_in          in     16          scan clk    scan chain inputs
-scan_out         out    16          scan clk    scan chain outputs
-===============  =====  ==========  ==========  ================================================================
+================  =====  ==========  ==========  ================================================================
+port              dir    width       clock       use
+================  =====  ==========  ==========  ================================================================
+core_clk          in     1                       core clock, 1.125 GHz or 1.25 GHz by speed grade
+ing_clk           in     1                       ingest clock, core_clk divided by 4 at the top (281.25 or
+                                                 312.5 MHz), rising edges aligned with every fourth core_clk edge
+out_clk           in     1                       output clock, 390.625 MHz, asynchronous to the other two
+core_rst_n        in     1           async       core domain reset, active low
+ing_rst_n         in     1           async       ingest domain reset, active low
+out_rst_n         in     1           async       output domain reset, active low
+ing_valid         in     1           ing_clk     ``ing_data`` holds a stream word
+ing_data          in     32          ing_clk     stream word
+trig_valid        in     1           core_clk    a trigger is presented
+trig_data         in     64          core_clk    trigger word
+trig_ready        out    1           core_clk    high for one cycle, the handshake cycle
+trig_accept       out    1           core_clk    decision, read in the handshake cycle
+out_valid         out    1           out_clk     ``out_data`` carries a word in this cycle
+out_data          out    64          out_clk     output word
+out_ctrl          out    1           out_clk     the word is a header or trailer, not sample data
+out_credit        in     1           out_clk     a credit is offered
+out_credit_ready  out    1           out_clk     high while credits can be taken (output domain out of reset)
+scan_en           in     1           static      0 in functional mode, 1 in scan shift
+scan_in           in     16          scan clk    scan chain inputs
+scan_out          out    16          scan clk    scan chain outputs
+================  =====  ==========  ==========  ================================================================
+
+The block comes in two speed grades, 1.125 GHz and 1.25 GHz, which differ only in the periods of ``core_clk`` and
+``ing_clk``. The port delays below are the same in ns at both, and every bound that this page counts in cycles
+holds at both.
 
 In functional mode ``scan_en`` is held low and ``scan_in`` is ignored. ``scan_out`` is driven low by the RTL
 and becomes the chain outputs once scan is inserted.
@@ -309,10 +313,12 @@ saturate to [-128, 127], which biases a channel that clips on both rails towards
 Release 1.5 clips to [-127, 127], by an ECO in the metal layers on release 1.4's layout.
 
 A visit of a sample that is not yet written (t_c - 15 + n > newest) waits until it is. A visit also waits for room
-in the output queue. Waiting changes no value. Without waits a step takes 256 core cycles, 1.758 times the
-sample rate of 450 core cycles a sample, so the oldest channel pulls away from the writer. The youngest channel
-closes on the writer by 1 - 256/450 = 0.431 sample a step, so a capture whose youngest start is fewer than
-0.431 (N + 15) samples behind the newest sample will wait in its later steps and run at the sample rate there.
+in the output queue. Waiting changes no value. Without waits a step takes 256 core cycles. A sample time of 400
+ns is C = 450 core cycles at 1.125 GHz and 500 at 1.25 GHz, so a capture reads C/256 times as fast as the stream
+is written (1.758 and 1.953), and the oldest channel pulls away from the writer. The youngest channel closes on
+the writer by 1 - 256/C sample a step (0.431 and 0.488), so a capture whose youngest start is fewer than
+(1 - 256/C)(N + 15) samples behind the newest sample will wait in its later steps and run at the sample rate
+there. A testbench that writes a frame every 450 core cycles sees the 1.125 GHz figures at either grade.
 
 Overwrite guard
 ~~~~~~~~~~~~~~~

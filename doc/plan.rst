@@ -5,7 +5,8 @@ Honfleur-DRB is the single-pulse capture and dedispersion ring buffer of one 160
 back end. It stores 64 channels of dual-polarization 4-bit voltages for 204.8 us, and on a trigger from the
 incoherent search path reads the dispersed pulse back along its sweep, dedisperses each channel with a 16-tap
 complex FIR and sends 8-bit samples to the link formatter. The chip carries 24 of these slices. The block is one
-flat ASAP7 level, ``honfleur_drb``, with 12 SRAM macros.
+flat ASAP7 level, ``honfleur_drb``, with 12 SRAM macros. From release 1.6 it comes in two speed grades, with the
+core clock at 1.125 GHz or 1.25 GHz, and one layout serves both (section "Speed grades").
 
 The ports, packets and output words are specified in the Interface page, and the signals between units in the
 Units page. This page gives the structure, the clocking and the floorplan, with the sizes and margins behind them.
@@ -47,28 +48,32 @@ tap macro reads                       one 128-bit word a cycle, 4 per visit
 The read rate of 1.758 times real time is the specification's figure ``bench_realtime_ratio`` (at least 1.757).
 With eight parallel taps the tap macro is read in every cycle of a visit, so more parallel taps would not shorten
 the visit, and fewer would lengthen it: six taps need three cycles a polarization and give 450 / 384 = 1.17.
-``PARALLEL_TAPS`` is therefore 8.
+``PARALLEL_TAPS`` is therefore 8. The table is the 1.125 GHz grade's. At 1.25 GHz a sample time is 500 core
+cycles, and the testbench's figure still counts 450 (section "Speed grades").
 
 Clocks and modes
 ----------------
 
-===================  =================  =============  =============================  ==============================
-clock (SDC name)     port               period         uncertainty, setup / hold      registers
-===================  =================  =============  =============================  ==============================
-core_clk             core_clk           888.889 ps     26.667 / 10 ps                 ring, trigger, rewind, taps,
-                                                                                      filter, packer, FIFO write side
-ing_clk              ing_clk            3555.556 ps    106.667 / 10 ps                ingest, holding registers
-out_clk              out_clk            2560 ps        76.8 / 10 ps                   FIFO read side, output link
-scan_clk_core,       each clock port    10 ns          300 / 10 ps, 60 ps between     every register
-scan_clk_ing,        in shift mode                     different ports
-scan_clk_out
-===================  =================  =============  =============================  ==============================
+================  ===============  ============================  ====================  ===============================
+clock (SDC name)  port             1.125 GHz grade               1.25 GHz grade        registers
+================  ===============  ============================  ====================  ===============================
+core_clk          core_clk         888.889 ps, 26.667 / 10 ps    800 ps, 24 / 10 ps    ring, trigger, rewind, taps,
+                                                                                       filter, packer, FIFO write side
+ing_clk           ing_clk          3555.556 ps, 106.667 / 10 ps  3200 ps, 96 / 10 ps   ingest, holding registers
+out_clk           out_clk          2560 ps, 76.8 / 10 ps         the same              FIFO read side, output link
+scan_clk_core,    each clock port  10 ns, 300 / 10 ps (60 ps of  the same              every register
+scan_clk_ing,     in shift mode    hold between different
+scan_clk_out                       ports)
+================  ===============  ============================  ====================  ===============================
+
+Each grade's entry gives the period and the setup and hold uncertainty. The grades, their constraints and their
+budgets are described in section "Speed grades".
 
 ``ing_clk`` is ``core_clk`` divided by four at the top, with coinciding edges, so every path between the two is
 timed at one core period in both directions. ``out_clk`` comes from the link PLL and is asynchronous: paths
 between ``core_clk`` and ``out_clk`` are bounded to one core period with the clock latencies ignored, and have no
-hold check. The two modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1, one 10 ns
-tester clock on each clock port, all timed together, within 50 ps of each other at the ports).
+hold check. The two modes of each grade are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at
+1, one 10 ns tester clock on each clock port, all timed together, within 50 ps of each other at the ports).
 
 Each domain has an active-low reset port, synchronized by a two-stage synchronizer in its own domain, and every
 register resets synchronously or not at all.
@@ -148,10 +153,17 @@ A macro's supply pins are M4 bars across its short side. M5 straps cross every b
 along the pin edge, and M6 straps join them to the M7 straps above. Signals route on M2 to M7 and reach the
 cells' M1 pins from M2, since the router's M1 wires broke the kit's M1 and V0 rules at the first pass.
 
+A row that ends against a macro's halo gets an M7 pair of its own, VDD and VSS, 0.1 um to about 1 um from its end.
+The regular pairs can land over the halo and leave the last few um of such a rail fed from one side, which is where
+release 1.4's worst drop on VDD sat, at ``core_clk`` leaf buffers beside the macros (record r34). The grid stage
+finds the macros by query, moves a pair into the rows where it would meet a regular pair, and prints the number of
+pairs, 20 on the current floorplan.
+
 For static drop each rail is fed at one row of bumps, VDD at a quarter and VSS at three quarters of the height,
 every 100 um along the strip. A bump is a 16 um pad on M9, so it feeds every strap of its net that passes under
 it. The block has the whole 3% of the supply, since it is not part of a hierarchy. The macros are counted at 4.5
-mW per ring bank and 3 mW per tap macro, 48 mW in all.
+mW per ring bank and 3 mW per tap macro, 48 mW in all, at 1.125 GHz, and with the clock at 1.25 GHz at 5.0 and
+3.334 mW, 53.3 mW in all.
 
 Clock trees
 ~~~~~~~~~~~
@@ -198,6 +210,8 @@ SS above 70 ps on the sign-off's extraction.
 
 Budgets
 -------
+
+The figures are the 1.125 GHz grade's. Section "Speed grades" gives both grades side by side.
 
 ==========================  ===================================================================================
 item                        figure
@@ -265,6 +279,140 @@ from the nearest lane. Once the clock tree exists, each chain is put in order al
 one leaf stay together, a path stays whole behind its sample register, hops run from a later leaf to an earlier
 one where the order allows, and every chain ends on a flop that reset sets, so that no scan output is unknown
 after reset. Hold is repaired only after that, in both modes, on the ends that miss.
+
+Speed grades
+------------
+
+The block is made in two speed grades from one RTL, one netlist and one routed layout. They differ in the periods
+of ``core_clk`` and ``ing_clk`` alone, which section "Clocks and modes" gives. Function, ports, port budgets,
+outline and the starting utilization of 52% are the same, and so are the specification's limits, taken at each
+grade's periods and with the macros' power for the static drop scaled with the clock.
+
+=================================  ================================  ==================================
+item                               1.125 GHz grade                   1.25 GHz grade
+=================================  ================================  ==================================
+``core_clk``, fabric PLL           1.125 GHz                         1.25 GHz
+``ing_clk``, ``core_clk`` / 4      281.25 MHz                        312.5 MHz
+constraints, func                  ``constraints/func.sdc``          ``constraints/func_1250.sdc``
+constraints, shift                 ``constraints/shift.sdc``         ``constraints/shift_1250.sdc``
+sign-off configuration             ``signoff/honfleur_drb.toml``     ``signoff/honfleur_drb_1250.toml``
+design file                        ``design.json``                   ``design_1250.json``
+macro power for the static drop    8 x 4.5 + 4 x 3 = 48 mW           8 x 5.0 + 4 x 3.334 = 53.3 mW
+=================================  ================================  ==================================
+
+``func_1250.sdc`` differs from ``func.sdc`` in the clock periods, the setup uncertainties and the bounds of one
+period (``core_clk`` and ``out_clk`` paths, ``core_rst_n`` and ``scan_in`` at 800 ps, ``ing_rst_n`` at 3200 ps).
+``shift_1250.sdc`` differs from ``shift.sdc`` only in the reset ports' bound of one core period, 800 ps.
+
+Budgets by grade
+~~~~~~~~~~~~~~~~
+
+Each figure is the time that a path has before skew, counted as in section "Budgets". Paths between ``core_clk``
+and ``ing_clk`` are timed at one core period in both directions, less the setup uncertainty of the capturing
+clock, so paths into ``ing_clk`` registers lose the larger 3% of the ingest period. Figures that rest on the SRAMs'
+typical-only views are estimates.
+
+====================================  ==============================  ==============================
+path                                  1.125 GHz grade (ps)            1.25 GHz grade (ps)
+====================================  ==============================  ==============================
+trigger input, pin to first register  888.9 - 490 - 26.7 = 372.2      800 - 490 - 24 = 286.0
+``trig_ready``, ``trig_accept``,      888.9 - 400 - 26.7 = 462.2      800 - 400 - 24 = 376.0
+register to pin
+ingest input                          3555.6 - 1420 - 106.7 = 2028.9  3200 - 1420 - 96 = 1684.0
+output and ``out_credit``             2560 - 1150 - 76.8 = 1333.2     the same
+``ing_clk`` into ``core_clk``         888.9 - 26.7 = 862.2            800 - 24 = 776.0
+``core_clk`` into ``ing_clk``         888.9 - 106.7 = 782.2           800 - 96 = 704.0
+``core_clk`` and ``out_clk``, either  888.9                           800
+way, clock latency ignored
+within ``core_clk``: accumulator      888.9 - 26.7 = 862.2            800 - 24 = 776.0
+recurrence, guard, every other path
+SRAM read at 240 ps clock to output,  888.9 - 240 - 26.7 = 622.2      800 - 240 - 24 = 536.0
+into the register beside the macro
+the same at the budget of 305 ps      888.9 - 305 - 26.7 = 557.2      800 - 305 - 24 = 471.0
+register to SRAM input, 50 ps setup   888.9 - 50 - 26.7 = 812.2       800 - 50 - 24 = 726.0
+trigger response, 6 core cycles       6 x 888.9 = 5333.3              6 x 800 = 4800.0
+hold, every check                     at FF and each corner, 10 ps    the same
+                                      of uncertainty
+====================================  ==============================  ==============================
+
+The filter's accumulator adds the two halves of each 16-tap sum, and the overwrite guard compares the write
+pointer with the oldest live read address, each in one core cycle. The guard's result is registered in
+``u_ring_buffer.guard_abort`` in the centre column. At the next edge it ends the capture's run phase in
+``rewind``, which qualifies the read requests to all eight banks, so the abort reaches the banks across the strip
+by the request path. That path runs from the registers of ``rewind`` to the enable and address pins of the
+farthest bank and has the budget of a register-to-SRAM path.
+
+The trigger is accepted or refused within 6 core cycles at either grade, because the bound is counted in core
+cycles, as the search block's queue assumes. In time it is 4.8 ns at 1.25 GHz against 5.33 ns at 1.125 GHz.
+
+Hold checks do not depend on the period, so every hold check, its 10 ps of uncertainty and the block's goal of 6
+ps are the same at both grades, and the hold repairs of the one layout serve both.
+
+One layout for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is closed under the 1.25 GHz grade's constraints: synthesis and every stage of the flow read
+``func_1250.sdc`` and ``shift_1250.sdc``. ``make signoff`` then signs off the same routed layout under both
+configurations, and runs the block's own checks under each grade's constraints and the sign-off's extraction.
+Every setup check of the 1.125 GHz grade is looser than the same check at 1.25 GHz:
+
+===============================================================  ==================================
+check                                                            more time at 1.125 GHz (ps)
+===============================================================  ==================================
+within ``core_clk``, ``ing_clk`` into ``core_clk``, trigger      88.9 - 2.7 = 86.2
+ports
+``core_clk`` into ``ing_clk``                                    88.9 - 10.7 = 78.2
+within ``ing_clk``, ingest input                                 355.6 - 10.7 = 344.9
+bounds of one core period (``core_clk`` and ``out_clk`` paths,   88.9
+``core_rst_n`` and ``scan_in`` in func, every reset in shift)
+``ing_rst_n`` bound of one ingest period, func                   355.6
+``out_clk`` paths, output ports, ``out_credit``, ``out_rst_n``    0
+===============================================================  ==================================
+
+The port budgets are the same in ns, so they leave more margin at 1.125 GHz, and hold checks are the same at both
+grades. The sign-off of the 1.125 GHz grade checks this on the routed layout and measures the static drop at that
+grade's own power.
+
+Placed trial at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A placed trial of the current RTL at 800 ps (run r38, trial t1) was timed with ideal clocks and estimated wires,
+at SS with OCV and uncertainty. Its figures are estimates of the flow. The sign-off's figures for each grade come
+from the release run.
+
+==========================================================================  ================
+worst paths after placement                                                 setup slack (ps)
+==========================================================================  ================
+filter multiply, ``u_fir.mac_taps`` to ``u_fir.u_mac.product_q``            +43.0
+trigger multiply, into ``u_trigger.product_sum``                            +48.7
+guard, ``u_ring_buffer.write_sample`` to ``u_ring_buffer.guard_abort``      +50.7
+``u_trigger.cap_dm`` into ``u_rewind.product_sum``                          +53.7
+inside ``u_rewind``                                                         +61.6
+==========================================================================  ================
+
+After the clock tree and the scan order stage, the worst paths of the trial ran from ``ing_clk`` registers of
+``u_ing_to_core`` into ``core_clk`` registers, clock-gate enables and the tap macros, each through 375 to 450 ps of
+delay cells that the shift mode's hold repair adds. These were 124 endpoints, at worst -395.7 ps before repair.
+At 800 ps such cells take about half of the 776 ps that a crossing into ``core_clk`` has in func. The flow's setup
+repair at global routing took these paths to +79.9 ps.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop of release 1.5 at 1.125 GHz was 2.03% on VDD and 1.78% on VSS (run r36). At 1.25 GHz the standard
+cells draw about 11% more power and the macros 11% more (53.3 mW against 48 mW), and the drop scales about with the
+current. On release 1.5's grid that gives an estimate of 2.03 x 1.111 = 2.26% on VDD and 1.78 x 1.111 = 1.98% on
+VSS, within 3%. Release 1.6's grid adds the row-end pairs at the spot where VDD's worst drop sat (section "Power
+grid"). The sign-off measures the drop of release 1.6's layout at each grade's power.
+
+Read rate
+~~~~~~~~~
+
+The testbench's read-rate figure counts 450 core cycles for each sample period at either grade, so the goal of at
+least 1.757 is counted in core cycles and is met by 450 / 256 = 1.758 at both. The sign-off passes the grade's core
+period to the testbench as ``+period_ns``. At 1.25 GHz a sample period of 400 ns is 500 core cycles, so a capture
+runs at 500 / 256 = 1.953 times real time, 11% more margin than at 1.125 GHz, and its youngest channel closes on
+the writer by 1 - 256 / 500 = 0.488 sample a step.
 
 Spare cells
 -----------
@@ -438,5 +586,5 @@ Verification
 The reference model is a sample-level SystemVerilog model of ingest, ring, capture and requantization. The
 self-checking top-level testbench drives the ports as the Interface page describes and checks every output word
 against the model. The protocol between the ring writer, the capture reader and the overwrite guard is
-model-checked in Murphi, as the Protocol models page describes. Sign-off is the ``signoff`` command, configured
-for modes ``func`` and ``shift`` and corners SS, TT and FF.
+model-checked in Murphi, as the Protocol models page describes. Sign-off is the ``signoff`` command, run once for
+each speed grade with its own configuration, for modes ``func`` and ``shift`` and corners SS, TT and FF.
