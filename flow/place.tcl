@@ -5,7 +5,9 @@ read_sdc $::env(FLOW_SDC)
 source $rc_script
 set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use $dont_use_cells
+# Delay cells serve hold repair alone. Left free here, repair_design took about 660 of them as buffers on
+# long nets, slow ones that the hold share then counted (run r38).
+set_dont_use [concat $dont_use_cells $delay_cells]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # global placement

@@ -253,7 +253,10 @@ set route_setup_margin 50
 # Shift hold cells land on paths from ing_clk to core_clk's clock gate enables, which the shift session
 # cannot time in function, so the finishing stage repairs function setup with a margin (run r30).
 set finish_setup_margin 80
-set route_hold_margin 10
+# Hold after routing is repaired to a few ps over the goal alone: the last stages repair on the sign-off's
+# own extraction, and a margin of 10 here padded 1,087 ends at 800 ps, which put hold cells over 1.2% of
+# cell area (run r38).
+set route_hold_margin 7
 # slew, in percent of each limit, that the repairs after routing keep in hand for the sign-off's
 # extraction, which read a data slew 0.1 ps over the limit with none (run r13, trial t12r), and 18% above
 # the flow's on a scan hop of 157 um (run r30, trial t30k)
