@@ -839,3 +839,119 @@ simulation, goals or faults.
      - minor
      - The ECO's whole sign-off, with ``--release`` for its faults, before the release is recorded.
      - the ECO's whole sign-off in ``make signoff`` (run r36) and its release run
+
+Review of the 1.25 GHz grade (release 1.6)
+------------------------------------------
+
+Release 1.6 adds a grade with ``core_clk`` at 800 ps on the same layout, and a review that had no part in its plan
+worked these cases through the requirements, the plan, the Interface page, the RTL and both grades' constraints,
+reading the sign-off's timing reports of trial t2 of run r38 at 800 and 888.9 ps and timing single paths again on
+that trial's extraction. It ran no bench, drop analysis or whole sign-off, and runs r39 and r40 had not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Accumulator and guard at SS with 5% OCV and 24 ps of uncertainty, trial t2 at 800 ps. ``u_fir.u_mac.tree_i[0]``
+       to ``sum_i[23]`` takes 625.1 ps from clock to data and has +96.0 ps, and ``u_ring_buffer.write_sample[0]``
+       to ``guard_abort`` takes 630.2 ps and has +93.6 ps (+182.3 and +179.8 ps at 888.9 ps). Each is one cycle
+       from a register, as planned.
+     - none
+     - none needed
+     - the sign-off's ``slack`` at SS under both configurations (runs r39, r40); trial t2 of run r38
+   * - S2
+     - The guard's reach. The banks fill x = 13 to 280 um of the 496 um die and the ring control x = 121 to
+       172 um, so bank 0's pins lie about 160 um and bank 7's about 65 um from ``u_rewind.phase`` (x = 196 um).
+       The abort passes ``guard_abort`` (+134.8 ps onward) and then ``phase``, which drops ``read_request``.
+       On trial t2 at 800 ps ``phase[1]`` reaches every bank's ``ce_in`` with +235.9 ps (bank 7) to +340.4 ps,
+       and the worst enable or address pin of any bank has +151.7 ps, against 726 ps.
+     - none
+     - none needed
+     - the sign-off's ``slack`` (runs r39, r40); bench run ``+test=window`` under both configurations
+   * - S3
+     - Trigger at 1.25 GHz. The decision is a fixed sequence (``presented`` in cycle 2, multiply, offset, the
+       decision in cycle 5, ``trig_ready`` in cycle 6), so the bound holds in cycles, 4.8 ns. On trial t2 every
+       stage closes: ``u_trigger.product_sum`` +89.8 ps, ``oldest`` +88.8 ps, ``trig_accept`` +118.0 ps. Of the
+       pins' 286 ps, ``trig_valid`` uses 72.5 ps to ``u_control_gate``'s enable, the gate's setup 31.2 ps and its
+       clock's lead on the mean arrival 75.2 ps, leaving +107.1 ps; ``trig_data`` has +127.5 ps.
+     - none
+     - none needed
+     - the bench's assertion on every trigger at ``+period_ns=0.8`` and the sign-off's ``slack`` (run r39)
+   * - S4
+     - ``u_ing_to_core.item_index[1]`` (clock at 294.5 ps at SS, behind ``u_item_gate``) into the enable of
+       ``u_fir.u_scale_table.g_entry[14].u_staging_gate`` (clock at 205.8 ps), trial t2. The clocks take 88.7 ps
+       and the gate's setup 41.7 ps of the 776 ps, the path takes 576.6 ps, 242.2 ps of it in seven hold cells,
+       and +69.0 ps is left (+155.2 ps at 888.9 ps). The 30 ps crossing goal counts registers only, so nothing in
+       the plan bounds the 88.7 ps.
+     - minor
+     - The budget for crossings into clock-gate enables subtracts the gate's setup and its clock's lead on the
+       launching register, and gives trial t2's figures.
+     - the sign-off's ``slack`` at SS under ``signoff/honfleur_drb_1250.toml`` (runs r39, r40)
+   * - S5
+     - A shift hold fix at FF costs 1.9 to 2.7 times its delay at SS on trial t2 (HB3xp67 26.3 to 67.2 ps,
+       HB4xp67 28.4 to 76.2 ps, BUFx3 10.1 to 23.1 ps, seven cells 102.7 to 242.2 ps), so 60 ps at FF costs 115 to
+       160 ps, a fifth of the 776 ps. The plan budgets none of it and keeps setup at SS above 70 ps (+79.9 ps at
+       global routing, trial t1). On trial t2's sign-off extraction three ends fall below: tap macro 3's ``ce_in``
+       +8.3 ps and ``we_in`` +63.8 ps, and S4's gate +69.0 ps.
+     - serious
+     - The plan's budget for crossings from ``ing_clk`` gives the shift hold cost (about 145 ps at SS for 60 ps
+       at FF) and the measured sign-off figures in place of the 70 ps, and the finishing stage's setup margin
+       must reach the macro and gate ends.
+     - the sign-off's ``slack`` under both configurations (run r39); later trials of run r38
+   * - S6
+     - The +8.3 ps path runs from ``item_index[0]`` (x = 252.5 um) through ``u_tap_store``'s set 3 decode
+       (x = 258 um) across the filter to tap macro 3's pins (x = 459 um), through 132.0 ps of hold cells and an
+       HB2xp67 of 122.1 ps (207 ps slew) that shift hold still needs (23.0 ps at FF). It meets the macro's typical
+       50 ps setup with a clock 43.9 ps ahead of the launch. The plan takes the read at 1.4 times typical but not
+       the setup, and at 70 ps this path fails by 11.7 ps.
+     - serious
+     - Budget macro inputs at 70 ps of setup (706 ps at 800 ps) and mark their figures as estimates. Register the
+       tap macros' controls and data in ``core_clk`` beside each tap column, keeping the set's loaded flag behind
+       the last write, or place the decode of sets 2 and 3 by the east tap column.
+     - the sign-off's ``slack`` at SS under both configurations on the changed layout (runs r39, r40)
+   * - S7
+     - Hold against the period, trial t2. Of 38,120 ends in func (SS and FF) and 38,170 in shift, only the 240
+       hops from the history's tail latches into stage 63 differ: they hold by half a period and lose 44.4 ps (at
+       worst 421.2 to 376.8 ps at FF). The same half-cycle paths gain 41.8 ps of setup at 1.125 GHz, not the
+       plan's 86.2 ps (at 800 ps +135.2 ps into the latches, +105.6 ps out of them). The clocks' edges coincide
+       at both grades, no path is multicycle, and ``out_clk`` crossings have no hold check in func.
+     - minor
+     - The plan says that the tail-latch hops hold by half a period, 44.4 ps less at 1.25 GHz, and its tables
+       give the half-cycle paths' setup at both grades.
+     - the sign-off's ``slack`` at SS, TT and FF in both modes under both configurations (run r39)
+   * - S8
+     - Static drop with 11% more power. 53.3 / 48 = 1.111 = 1.25 / 1.125, so release 1.5's 2.03% and 1.78% become
+       2.26% on VDD and 1.98% on VSS, 0.74 and 1.02 points inside 3%. Leakage does not scale with the clock, so
+       the estimate is high, and the macros' 5.0 and 3.334 mW are the given powers scaled with the clock.
+     - none
+     - none needed
+     - the sign-off's ``ir`` at each configuration's power (runs r39, r40); not run on trial t2
+   * - S9
+     - The bench sends a frame every 450 core cycles (112 and 113 ``ing_clk`` cycles in turn) at either period, so
+       at 0.8 ns it writes every 360 ns and its figure stays 450 / 256 = 1.758 against the limit of at least
+       1.757, while the grade reads at 500 / 256 = 1.953 in real time. A step of 256 cycles is 204.8 ns and its
+       32 words need 81.9 ns of ``out_clk``, so the link keeps up.
+     - none
+     - none needed
+     - the sign-off's ``bench`` and ``goals`` (``bench_realtime_ratio``) under both configurations (run r39)
+   * - S10
+     - ``func_1250.sdc`` differs from ``func.sdc`` in exactly the plan's lines, and ``shift_1250.sdc`` from
+       ``shift.sdc`` in the reset bound alone. Each also opens with a header of five and three lines that
+       summarizes its timing and names the other file, which no other constraint file has.
+     - minor
+     - Remove the two headers.
+     - reading of the constraints
+   * - S11
+     - Budgets recomputed. Every figure of the tables by grade holds (286.0, 376.0, 1684.0, 776.0, 704.0, 536.0,
+       471.0, 726.0 and 4800 ps, and 86.2, 78.2, 344.9 and 88.9 ps more at 1.125 GHz). On trial t2 the worst setup
+       at SS moves by exactly 86.2 ps (+94.6 to +8.3 ps), and the worst macro read into its register has
+       +480.7 ps at 800 ps.
+     - none
+     - none needed
+     - reading of the plan against trial t2 of run r38
