@@ -4,7 +4,9 @@ Runs
 Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
 ``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
 Area is standard-cell area without macros: the sign-off's figure for a whole sign-off, and the flow's own count,
-which takes in more cells, for trials. A figure that the record does not give is marked n/r. The trials of
+which takes in more cells, for trials. The trials of record r38 are timed at 800 ps (the 1.25 GHz grade) under
+that grade's sign-off configuration, and their DRC column counts the router's markers. A figure that the record
+does not give is marked n/r. The trials of
 record r13 (t12a to t12r) give, where they reached the sign-off's slack check ("GDS, slack"), that check's
 slack, and otherwise the flow's setup after the tree's repair or at the end and the worst hold of the history's
 hops at the clock tree before any repair of hold; their area is at the last stage reached. Overflow is that of
@@ -84,4 +86,9 @@ r34    Drop on VDD in release 1.4  sign-off report     +73.8    0        +7.9   
 r35    Clip ECO on release 1.4     GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 r36    Release 1.5, clean build    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 r37    Release 1.5, release run    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
+t38a   Grade trials (r38), t1      GDS, slack          -15.3    -19.6     +7.95     n/r       2      11,668
+t38b   Grade trials (r38), t2      GDS, slack          +8.3     0        +7.91     14        0      11,669
+t38c   Grade trials (r38), t3      GDS, slack          +41.7    0        +7.91     n/r       0      11,669
+t38d   Grade trials (r38), t4      GDS, slack          +37.3    0        +7.91     n/r       0      11,694
+t38e   Grade trials (r38), t5      GDS, slack          +15.0    0        +7.96     1         2      11,613
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
