@@ -86,7 +86,7 @@ r34    Drop on VDD in release 1.4  sign-off report     +73.8    0        +7.9   
 r35    Clip ECO on release 1.4     GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 r36    Release 1.5, clean build    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
 r37    Release 1.5, release run    GDS, sign-off       +73.8    0        +7.9      0         0      11,128
-t38a   Grade trials (r38), t1      GDS, slack          -15.3    -19.6     +7.95     n/r       2      11,668
+t38a   Grade trials (r38), t1      GDS, slack          -15.3    -19.6    +7.95     n/r       2      11,668
 t38b   Grade trials (r38), t2      GDS, slack          +8.3     0        +7.91     14        0      11,669
 t38c   Grade trials (r38), t3      GDS, slack          +41.7    0        +7.91     n/r       0      11,669
 t38d   Grade trials (r38), t4      GDS, slack          +37.3    0        +7.91     n/r       0      11,694
