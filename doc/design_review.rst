@@ -890,9 +890,13 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        and +69.0 ps is left (+155.2 ps at 888.9 ps). The 30 ps crossing goal counts registers only, so nothing in
        the plan bounds the 88.7 ps.
      - minor
-     - The budget for crossings into clock-gate enables subtracts the gate's setup and its clock's lead on the
-       launching register, and gives trial t2's figures.
-     - the sign-off's ``slack`` at SS under ``signoff/honfleur_drb_1250.toml`` (runs r39, r40)
+     - Made in the plan. Its budgets by grade give a crossing into a clock-gate enable 776.0 - 41.7 - 88.7 =
+       645.6 ps at 800 ps (731.8 ps at 888.9 ps), with the gate's setup and its clock's lead on the launching
+       register from trial t2, and section "Crossings from ing_clk" gives this path's +69.0 ps. No bound on the
+       lead was added, and the crossing goal still counts registers alone.
+     - Trial t5 of run r38, whose worst crossing into a gate enable (``u_ing_to_core`` into a ``u_trigger`` clock
+       gate) has +84.0 ps at SS at 800 ps on the sign-off's extraction. Run r39, not yet made, gives the
+       release's figures under both configurations.
    * - S5
      - A shift hold fix at FF costs 1.9 to 2.7 times its delay at SS on trial t2 (HB3xp67 26.3 to 67.2 ps,
        HB4xp67 28.4 to 76.2 ps, BUFx3 10.1 to 23.1 ps, seven cells 102.7 to 242.2 ps), so 60 ps at FF costs 115 to
@@ -900,10 +904,16 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        global routing, trial t1). On trial t2's sign-off extraction three ends fall below: tap macro 3's ``ce_in``
        +8.3 ps and ``we_in`` +63.8 ps, and S4's gate +69.0 ps.
      - serious
-     - The plan's budget for crossings from ``ing_clk`` gives the shift hold cost (about 145 ps at SS for 60 ps
-       at FF) and the measured sign-off figures in place of the 70 ps, and the finishing stage's setup margin
-       must reach the macro and gate ends.
-     - the sign-off's ``slack`` under both configurations (run r39); later trials of run r38
+     - Made in part. The flow's last two hold repairs now time both modes at SS and FF in one session, so a
+       shift hold cell cannot take functional setup below zero (record r38: t1 -15.3 ps, t2 +8.3 ps, t3
+       +41.7 ps). The plan's budgets by grade give the shift hold cost (about 145 ps at SS for 60 ps at FF,
+       trial t2), and its section "Trials at 800 ps" gives the sign-off's figures of release 1.6's layout
+       (trial t5) in place of the 70 ps. That floor is not a target of release 1.6, whose setup targets are the
+       sign-off's 0 ps at each grade. The finishing stage's setup margin (80 ps) was not changed, and the tap
+       macros' enable ends stay at +15.0 ps on t5, below it.
+     - Trials t1 to t3 and t5 of run r38, the sign-off's ``slack`` at 800 ps (t5: setup +15.0 ps at SS, hold
+       +7.96 ps). The 1.125 GHz configuration was not run on t5. Run r39, not yet made, gives the release's
+       figures under both configurations.
    * - S6
      - The +8.3 ps path runs from ``item_index[0]`` (x = 252.5 um) through ``u_tap_store``'s set 3 decode
        (x = 258 um) across the filter to tap macro 3's pins (x = 459 um), through 132.0 ps of hold cells and an
@@ -911,10 +921,15 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        50 ps setup with a clock 43.9 ps ahead of the launch. The plan takes the read at 1.4 times typical but not
        the setup, and at 70 ps this path fails by 11.7 ps.
      - serious
-     - Budget macro inputs at 70 ps of setup (706 ps at 800 ps) and mark their figures as estimates. Register the
-       tap macros' controls and data in ``core_clk`` beside each tap column, keeping the set's loaded flag behind
-       the last write, or place the decode of sets 2 and 3 by the east tap column.
-     - the sign-off's ``slack`` at SS under both configurations on the changed layout (runs r39, r40)
+     - Made in the plan only. Its budgets by grade take macro inputs at 70 ps of setup (706.0 ps at 800 ps) and
+       mark the figures as estimates. The RTL change (controls and data registered in ``core_clk`` beside each
+       tap column) and the placement of the decode of sets 2 and 3 by the east tap column were not made in
+       release 1.6. The path is the grade's tightest, with +15.0 ps at 800 ps on trial t5 against the typical
+       50 ps of setup and about -5 ps against 70 ps. Both figures are estimates that rest on the typical-only
+       view, and the path is an open item for the next base layout.
+     - Trial t5 of run r38, the sign-off's ``slack`` at SS at 800 ps, which times the macro's typical setup. No
+       check covers the path at the 70 ps budget. Run r39, not yet made, gives the release's figure under both
+       configurations.
    * - S7
      - Hold against the period, trial t2. Of 38,120 ends in func (SS and FF) and 38,170 in shift, only the 240
        hops from the history's tail latches into stage 63 differ: they hold by half a period and lose 44.4 ps (at
@@ -922,9 +937,12 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        plan's 86.2 ps (at 800 ps +135.2 ps into the latches, +105.6 ps out of them). The clocks' edges coincide
        at both grades, no path is multicycle, and ``out_clk`` crossings have no hold check in func.
      - minor
-     - The plan says that the tail-latch hops hold by half a period, 44.4 ps less at 1.25 GHz, and its tables
-       give the half-cycle paths' setup at both grades.
-     - the sign-off's ``slack`` at SS, TT and FF in both modes under both configurations (run r39)
+     - Made in the plan. Its budgets by grade give the hold of the tail-latch hops as half a period (421.2 and
+       376.8 ps at worst at FF, trial t2) and the half-cycle paths' setup at both grades (417.8 and 376.0 ps),
+       the table of section "One layout for both grades" gives their 41.8 ps more at 1.125 GHz, and section
+       "Hold at both grades" says that these hops hold by half a period.
+     - Trial t2 of run r38 at 800 and 888.9 ps. Trial t5 was timed at 800 ps alone (hold +7.96 ps at worst).
+       Run r39, not yet made, gives SS, TT and FF in both modes under both configurations.
    * - S8
      - Static drop with 11% more power. 53.3 / 48 = 1.111 = 1.25 / 1.125, so release 1.5's 2.03% and 1.78% become
        2.26% on VDD and 1.98% on VSS, 0.74 and 1.02 points inside 3%. Leakage does not scale with the clock, so
@@ -942,10 +960,11 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
      - the sign-off's ``bench`` and ``goals`` (``bench_realtime_ratio``) under both configurations (run r39)
    * - S10
      - ``func_1250.sdc`` differs from ``func.sdc`` in exactly the plan's lines, and ``shift_1250.sdc`` from
-       ``shift.sdc`` in the reset bound alone. Each also opens with a header of five and three lines that
+       ``shift.sdc`` in the reset bound alone. Each also opens with a header of four and two lines that
        summarizes its timing and names the other file, which no other constraint file has.
      - minor
-     - Remove the two headers.
+     - Not made. The two comment blocks were left as they are in release 1.6, since they are comments only and
+       changing the files now would rebuild every stage.
      - reading of the constraints
    * - S11
      - Budgets recomputed. Every figure of the tables by grade holds (286.0, 376.0, 1684.0, 776.0, 704.0, 536.0,

@@ -205,8 +205,11 @@ ahead of ``ing_clk``'s than the extracted wires did. The alignment now has three
 
 Aligning the clocks moves hold from one direction of the crossing to the other: with ``ing_clk`` no longer
 later, paths from ``ing_clk`` to ``core_clk`` need more delay in shift mode, whose tester clocks differ by up to
-50 ps between ports. The finishing stage's setup repair and the margins of the earlier repairs keep setup at
-SS above 70 ps on the sign-off's extraction.
+50 ps between ports. Those delay cells also lie on functional paths, and they cost more setup at SS than the
+hold that they add at FF (section "Crossings from ing_clk"). The last two hold repairs therefore time both
+modes at SS and FF in one session, so that a hold cell for shift cannot take a functional path's setup below
+zero. Setup is closed to the sign-off's 0 ps at each grade. The floor of 70 ps at SS that release 1.4 kept is
+not a target of release 1.6.
 
 Budgets
 -------
@@ -309,31 +312,44 @@ Budgets by grade
 
 Each figure is the time that a path has before skew, counted as in section "Budgets". Paths between ``core_clk``
 and ``ing_clk`` are timed at one core period in both directions, less the setup uncertainty of the capturing
-clock, so paths into ``ing_clk`` registers lose the larger 3% of the ingest period. Figures that rest on the SRAMs'
-typical-only views are estimates.
+clock, so paths into ``ing_clk`` registers lose the larger 3% of the ingest period. The SRAMs' setup is budgeted
+at 1.4 times the typical 50 ps, as their read is. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
-====================================  ==============================  ==============================
-path                                  1.125 GHz grade (ps)            1.25 GHz grade (ps)
-====================================  ==============================  ==============================
-trigger input, pin to first register  888.9 - 490 - 26.7 = 372.2      800 - 490 - 24 = 286.0
-``trig_ready``, ``trig_accept``,      888.9 - 400 - 26.7 = 462.2      800 - 400 - 24 = 376.0
+============================================  ==================================  ==================================
+path                                          1.125 GHz grade (ps)                1.25 GHz grade (ps)
+============================================  ==================================  ==================================
+trigger input, pin to first register          888.9 - 490 - 26.7 = 372.2          800 - 490 - 24 = 286.0
+``trig_ready``, ``trig_accept``,              888.9 - 400 - 26.7 = 462.2          800 - 400 - 24 = 376.0
 register to pin
-ingest input                          3555.6 - 1420 - 106.7 = 2028.9  3200 - 1420 - 96 = 1684.0
-output and ``out_credit``             2560 - 1150 - 76.8 = 1333.2     the same
-``ing_clk`` into ``core_clk``         888.9 - 26.7 = 862.2            800 - 24 = 776.0
-``core_clk`` into ``ing_clk``         888.9 - 106.7 = 782.2           800 - 96 = 704.0
-``core_clk`` and ``out_clk``, either  888.9                           800
+ingest input                                  3555.6 - 1420 - 106.7 = 2028.9      3200 - 1420 - 96 = 1684.0
+output and ``out_credit``                     2560 - 1150 - 76.8 = 1333.2         the same
+``ing_clk`` into ``core_clk``                 888.9 - 26.7 = 862.2                800 - 24 = 776.0
+the same through shift's hold cells, about    862.2 - 145 = 717                   776.0 - 145 = 631
+145 ps at SS for 60 ps at FF (trial t2)
+``ing_clk`` register into a ``core_clk``      862.2 - 41.7 - 88.7 = 731.8         776.0 - 41.7 - 88.7 = 645.6
+clock-gate enable, less the gate's setup
+and its clock's lead (trial t2)
+``core_clk`` into ``ing_clk``                 888.9 - 106.7 = 782.2               800 - 96 = 704.0
+``core_clk`` and ``out_clk``, either          888.9                               800
 way, clock latency ignored
-within ``core_clk``: accumulator      888.9 - 26.7 = 862.2            800 - 24 = 776.0
+within ``core_clk``: accumulator              888.9 - 26.7 = 862.2                800 - 24 = 776.0
 recurrence, guard, every other path
-SRAM read at 240 ps clock to output,  888.9 - 240 - 26.7 = 622.2      800 - 240 - 24 = 536.0
+half-cycle paths into and out of the          888.9 / 2 - 26.7 = 417.8            800 / 2 - 24 = 376.0
+history's tail latches
+SRAM read at 240 ps clock to output,          888.9 - 240 - 26.7 = 622.2          800 - 240 - 24 = 536.0
 into the register beside the macro
-the same at the budget of 305 ps      888.9 - 305 - 26.7 = 557.2      800 - 305 - 24 = 471.0
-register to SRAM input, 50 ps setup   888.9 - 50 - 26.7 = 812.2       800 - 50 - 24 = 726.0
-trigger response, 6 core cycles       6 x 888.9 = 5333.3              6 x 800 = 4800.0
-hold, every check                     at FF and each corner, 10 ps    the same
-                                      of uncertainty
-====================================  ==============================  ==============================
+the same at the budget of 305 ps              888.9 - 305 - 26.7 = 557.2          800 - 305 - 24 = 471.0
+register to SRAM input, 50 ps setup           888.9 - 50 - 26.7 = 812.2           800 - 50 - 24 = 726.0
+the same at the budget of 70 ps               888.9 - 70 - 26.7 = 792.2           800 - 70 - 24 = 706.0
+trigger response, 6 core cycles               6 x 888.9 = 5333.3                  6 x 800 = 4800.0
+hold, every check but the tail latches'       at FF and each corner, 10 ps of     the same
+                                              uncertainty
+hold from the tail latches into stage 63      half a period, 421.2 at worst at    half a period, 376.8 at worst at
+                                              FF (trial t2)                       FF (trial t2), 44.4 less
+============================================  ==================================  ==================================
+
+Trial figures are those of run r38 on the sign-off's extraction at SS, or at FF for hold.
 
 The filter's accumulator adds the two halves of each 16-tap sum, and the overwrite guard compares the write
 pointer with the oldest live read address, each in one core cycle. The guard's result is registered in
@@ -345,8 +361,36 @@ farthest bank and has the budget of a register-to-SRAM path.
 The trigger is accepted or refused within 6 core cycles at either grade, because the bound is counted in core
 cycles, as the search block's queue assumes. In time it is 4.8 ns at 1.25 GHz against 5.33 ns at 1.125 GHz.
 
-Hold checks do not depend on the period, so every hold check, its 10 ps of uncertainty and the block's goal of 6
-ps are the same at both grades, and the hold repairs of the one layout serve both.
+Crossings from ``ing_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths from ``ing_clk`` into ``core_clk`` carry the delay cells that hold in shift needs, because the tester clocks
+may differ by 50 ps between ports. The same cells lie on the functional path. On trial t2 a cell's delay at SS
+was 1.9 to 2.7 times its delay at FF (seven cells on one path took 102.7 ps at FF and 242.2 ps at SS), so 60 ps
+of hold at FF costs 115 to 160 ps of setup at SS, about a fifth of the 776 ps.
+
+A crossing into a clock gate's enable must also meet the gate's setup, and the gate's clock leads the launching
+register, whose clock passes a gate of its own. The crossing registers' skew goal counts registers alone and
+does not bound that lead. On trial t2 the path from ``u_ing_to_core.item_index[1]`` (clock at 294.5 ps, behind
+``u_item_gate``) to the enable of ``u_fir.u_scale_table.g_entry[14].u_staging_gate`` (clock at 205.8 ps) took
+576.6 ps, 242.2 ps of it in seven hold cells, and had +69.0 ps at 800 ps and +155.2 ps at 888.9 ps.
+
+The tightest path of the 1.25 GHz grade is the tap macros' enable from ``u_ing_to_core``'s item index. It runs
+from the ingest column through the set decode of ``u_tap_store`` across the filter to the tap macros, about
+200 um to tap macro 3, and passes the hold cells of shift. On release 1.6's layout (trial t5) it has +15.0 ps at
+800 ps against the macro's typical setup of 50 ps. Against the budget of 70 ps it would have about -5 ps, so the
+path does not meet the plan's budget, and both figures are estimates because they rest on the typical-only
+view. Registering the tap macros' controls and data in ``core_clk`` beside each tap column, or placing the decode
+of sets 2 and 3 by the east tap column, would mend it. Neither was made in release 1.6, and the path is an open
+item for the next base layout.
+
+Hold at both grades
+~~~~~~~~~~~~~~~~~~~
+
+A hold check of a whole-cycle path does not depend on the period, so such checks, their 10 ps of uncertainty and
+the block's goal of 6 ps are the same at both grades, and the hold repairs of the one layout serve both. The 240
+hops from the history's tail latches into stage 63 are the exception. A latch passes its value half a period
+after the edge that closes it, so these hops hold by half a period and have 44.4 ps less at 1.25 GHz.
 
 One layout for both grades
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,8 +403,9 @@ Every setup check of the 1.125 GHz grade is looser than the same check at 1.25 G
 ===============================================================  ==================================
 check                                                            more time at 1.125 GHz (ps)
 ===============================================================  ==================================
-within ``core_clk``, ``ing_clk`` into ``core_clk``, trigger      88.9 - 2.7 = 86.2
-ports
+whole-cycle paths within ``core_clk``, ``ing_clk`` into          88.9 - 2.7 = 86.2
+``core_clk``, trigger ports
+half-cycle paths into and out of the history's tail latches      44.4 - 2.7 = 41.8
 ``core_clk`` into ``ing_clk``                                    88.9 - 10.7 = 78.2
 within ``ing_clk``, ingest input                                 355.6 - 10.7 = 344.9
 bounds of one core period (``core_clk`` and ``out_clk`` paths,   88.9
@@ -370,18 +415,18 @@ bounds of one core period (``core_clk`` and ``out_clk`` paths,   88.9
 ===============================================================  ==================================
 
 The port budgets are the same in ns, so they leave more margin at 1.125 GHz, and hold checks are the same at both
-grades. The sign-off of the 1.125 GHz grade checks this on the routed layout and measures the static drop at that
-grade's own power.
+grades but for the tail latches' (section "Hold at both grades"). The sign-off of the 1.125 GHz grade checks
+this on the routed layout and measures the static drop at that grade's own power.
 
-Placed trial at 800 ps
-~~~~~~~~~~~~~~~~~~~~~~
+Trials at 800 ps
+~~~~~~~~~~~~~~~~
 
-A placed trial of the current RTL at 800 ps (run r38, trial t1) was timed with ideal clocks and estimated wires,
-at SS with OCV and uncertainty. Its figures are estimates of the flow. The sign-off's figures for each grade come
-from the release run.
+Run r38 built the current RTL at 800 ps in five trials, t1 to t5, each a whole flow to GDS judged by the
+sign-off's slack and electrical checks. After placement, trial t1 was timed with ideal clocks and estimated
+wires, at SS with OCV and uncertainty, and those figures are estimates of the flow.
 
 ==========================================================================  ================
-worst paths after placement                                                 setup slack (ps)
+worst paths after placement (t1)                                            setup slack (ps)
 ==========================================================================  ================
 filter multiply, ``u_fir.mac_taps`` to ``u_fir.u_mac.product_q``            +43.0
 trigger multiply, into ``u_trigger.product_sum``                            +48.7
@@ -394,7 +439,42 @@ After the clock tree and the scan order stage, the worst paths of the trial ran 
 ``u_ing_to_core`` into ``core_clk`` registers, clock-gate enables and the tap macros, each through 375 to 450 ps of
 delay cells that the shift mode's hold repair adds. These were 124 endpoints, at worst -395.7 ps before repair.
 At 800 ps such cells take about half of the 776 ps that a crossing into ``core_clk`` has in func. The flow's setup
-repair at global routing took these paths to +79.9 ps.
+repair at global routing took these paths to +79.9 ps, and the last hold repairs then set their setup on the
+sign-off's extraction:
+
+=====  ========================================================  ===========================================
+trial  last two hold repairs                                     setup at SS, sign-off at 800 ps (ps)
+=====  ========================================================  ===========================================
+t1     shift alone at FF, as in release 1.5's flow               -15.3, a hold cell sized to HB1xp67 on the
+                                                                 tap macros' enable path
+t2     each mode in a session of its own, SS beside FF           +8.3
+t3     both modes at SS and FF in one session                    +41.7
+t5     as t3, with hold after routing to 7 ps and no delay       +15.0
+       cells in placement's repair
+=====  ========================================================  ===========================================
+
+Release 1.6's layout is trial t5. Its sign-off at 800 ps, with the slack, electrical and clocks checks alone,
+gave +15.0 ps of setup at SS and +7.96 ps of hold, the worst over both modes and corners. These are its path
+classes within 100 ps of the period at SS on the sign-off's extraction:
+
+==========================================================================  ================
+path class (t5)                                                             setup slack (ps)
+==========================================================================  ================
+``u_ing_to_core`` item index into the tap macros' ``ce_in``                 +15.0
+(``u_tap_store.g_set[*].u_ram.u_macro``) through delay cells, 6 endpoints
+with 465 ps of delay cells in all
+``u_trigger`` into ``u_rewind``                                             +81.8
+``u_ing_to_core`` into a ``u_trigger`` clock-gate enable through delay      +84.0
+cells, 1 endpoint
+within ``u_fir``                                                            +86.6
+within ``u_trigger``                                                        +87.1
+within ``u_rewind``                                                         +88.7
+``u_ring_buffer``, the guard                                                +91.4
+trigger port into a ``u_trigger`` clock gate                                +93.9
+==========================================================================  ================
+
+The 1.125 GHz grade was not signed off on trial t5. Run r39 builds a fresh clone with ``make signoff``, which is
+to rebuild the same layout, and gives the release's figures for both grades.
 
 Static drop
 ~~~~~~~~~~~
