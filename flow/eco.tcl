@@ -8,6 +8,26 @@ set timing_modes {func shift}
 source [file join [file dirname [info script]] load_scenes.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
+# instances and nets named by the markers of a router report
+proc router_markers {file} {
+  set insts {}
+  set nets {}
+  if {![file exists $file]} {
+    return [list $insts $nets]
+  }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {srcs:.*inst:(\S+)} $line match name]} {
+      lappend insts $name
+    }
+    if {[regexp {srcs:.*net:(\S+)} $line match name]} {
+      lappend nets $name
+    }
+  }
+  close $handle
+  return [list [lsort -unique $insts] [lsort -unique $nets]]
+}
+
 set stage_in $::env(FLOW_ECO_IN)
 set stage_out $::env(FLOW_ECO_OUT)
 read_db $results_dir/$stage_in.odb
@@ -42,6 +62,50 @@ puts $report "after, new nets without wires"
 write_timing_report $report $slow_scene $fast_corner
 set_thread_count $route_thread_count
 detailed_route -output_drc $results_dir/${stage_out}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+# The router can leave an end-of-line keep-out between a net's M2 wire and a neighbouring register's pin
+# (run r39, with the register in the next sites). The register named by a marker moves by a few sites, and
+# its nets and the marked nets are routed again from scratch, up to three tries.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  lassign [router_markers $results_dir/${stage_out}_drc.rpt] marked_insts marked_nets
+  if {![llength $marked_insts] && ![llength $marked_nets]} {
+    break
+  }
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set step [expr {($attempt % 2 ? 1 : -1) * 2 * $attempt * $site_width}]
+  global_route -start_incremental
+  set nets {}
+  foreach name $marked_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  foreach name $marked_insts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $step}] $y
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  detailed_placement
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts $report [format "router markers at %s: moved %.3f um, %d nets routed again" [join $marked_insts " "] \
+    [expr {$step / double([$block getDbUnitsPerMicron])}] [llength [lsort -unique $nets]]]
+  detailed_route -output_drc $results_dir/${stage_out}_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+}
 set_thread_count $thread_count
 
 set new_cells {}
