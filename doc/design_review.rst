@@ -846,7 +846,7 @@ Review of the 1.25 GHz grade (release 1.6)
 Release 1.6 adds a grade with ``core_clk`` at 800 ps on the same layout, and a review that had no part in its plan
 worked these cases through the requirements, the plan, the Interface page, the RTL and both grades' constraints,
 reading the sign-off's timing reports of trial t2 of run r38 at 800 and 888.9 ps and timing single paths again on
-that trial's extraction. It ran no bench, drop analysis or whole sign-off, and runs r39 and r40 had not been made.
+that trial's extraction. It ran no bench, drop analysis or whole sign-off, and runs r40 and r41 had not been made.
 
 .. list-table::
    :header-rows: 1
@@ -864,7 +864,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        from a register, as planned.
      - none
      - none needed
-     - the sign-off's ``slack`` at SS under both configurations (runs r39, r40); trial t2 of run r38
+     - the sign-off's ``slack`` at SS under both configurations (runs r40, r41); trial t2 of run r38
    * - S2
      - The guard's reach. The banks fill x = 13 to 280 um of the 496 um die and the ring control x = 121 to
        172 um, so bank 0's pins lie about 160 um and bank 7's about 65 um from ``u_rewind.phase`` (x = 196 um).
@@ -873,7 +873,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        and the worst enable or address pin of any bank has +151.7 ps, against 726 ps.
      - none
      - none needed
-     - the sign-off's ``slack`` (runs r39, r40); bench run ``+test=window`` under both configurations
+     - the sign-off's ``slack`` (runs r40, r41); bench run ``+test=window`` under both configurations
    * - S3
      - Trigger at 1.25 GHz. The decision is a fixed sequence (``presented`` in cycle 2, multiply, offset, the
        decision in cycle 5, ``trig_ready`` in cycle 6), so the bound holds in cycles, 4.8 ns. On trial t2 every
@@ -882,7 +882,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        clock's lead on the mean arrival 75.2 ps, leaving +107.1 ps; ``trig_data`` has +127.5 ps.
      - none
      - none needed
-     - the bench's assertion on every trigger at ``+period_ns=0.8`` and the sign-off's ``slack`` (run r39)
+     - the bench's assertion on every trigger at ``+period_ns=0.8`` and the sign-off's ``slack`` (run r40)
    * - S4
      - ``u_ing_to_core.item_index[1]`` (clock at 294.5 ps at SS, behind ``u_item_gate``) into the enable of
        ``u_fir.u_scale_table.g_entry[14].u_staging_gate`` (clock at 205.8 ps), trial t2. The clocks take 88.7 ps
@@ -895,7 +895,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        register from trial t2, and section "Crossings from ing_clk" gives this path's +69.0 ps. No bound on the
        lead was added, and the crossing goal still counts registers alone.
      - Trial t5 of run r38, whose worst crossing into a gate enable (``u_ing_to_core`` into a ``u_trigger`` clock
-       gate) has +84.0 ps at SS at 800 ps on the sign-off's extraction. Run r39, not yet made, gives the
+       gate) has +84.0 ps at SS at 800 ps on the sign-off's extraction. Run r40, not yet made, gives the
        release's figures under both configurations.
    * - S5
      - A shift hold fix at FF costs 1.9 to 2.7 times its delay at SS on trial t2 (HB3xp67 26.3 to 67.2 ps,
@@ -912,7 +912,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        sign-off's 0 ps at each grade. The finishing stage's setup margin (80 ps) was not changed, and the tap
        macros' enable ends stay at +15.0 ps on t5, below it.
      - Trials t1 to t3 and t5 of run r38, the sign-off's ``slack`` at 800 ps (t5: setup +15.0 ps at SS, hold
-       +7.96 ps). The 1.125 GHz configuration was not run on t5. Run r39, not yet made, gives the release's
+       +7.96 ps). The 1.125 GHz configuration was not run on t5. Run r40, not yet made, gives the release's
        figures under both configurations.
    * - S6
      - The +8.3 ps path runs from ``item_index[0]`` (x = 252.5 um) through ``u_tap_store``'s set 3 decode
@@ -928,7 +928,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        50 ps of setup and about -5 ps against 70 ps. Both figures are estimates that rest on the typical-only
        view, and the path is an open item for the next base layout.
      - Trial t5 of run r38, the sign-off's ``slack`` at SS at 800 ps, which times the macro's typical setup. No
-       check covers the path at the 70 ps budget. Run r39, not yet made, gives the release's figure under both
+       check covers the path at the 70 ps budget. Run r40, not yet made, gives the release's figure under both
        configurations.
    * - S7
      - Hold against the period, trial t2. Of 38,120 ends in func (SS and FF) and 38,170 in shift, only the 240
@@ -942,14 +942,14 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        the table of section "One layout for both grades" gives their 41.8 ps more at 1.125 GHz, and section
        "Hold at both grades" says that these hops hold by half a period.
      - Trial t2 of run r38 at 800 and 888.9 ps. Trial t5 was timed at 800 ps alone (hold +7.96 ps at worst).
-       Run r39, not yet made, gives SS, TT and FF in both modes under both configurations.
+       Run r40, not yet made, gives SS, TT and FF in both modes under both configurations.
    * - S8
      - Static drop with 11% more power. 53.3 / 48 = 1.111 = 1.25 / 1.125, so release 1.5's 2.03% and 1.78% become
        2.26% on VDD and 1.98% on VSS, 0.74 and 1.02 points inside 3%. Leakage does not scale with the clock, so
        the estimate is high, and the macros' 5.0 and 3.334 mW are the given powers scaled with the clock.
      - none
      - none needed
-     - the sign-off's ``ir`` at each configuration's power (runs r39, r40); not run on trial t2
+     - the sign-off's ``ir`` at each configuration's power (runs r40, r41); not run on trial t2
    * - S9
      - The bench sends a frame every 450 core cycles (112 and 113 ``ing_clk`` cycles in turn) at either period, so
        at 0.8 ns it writes every 360 ns and its figure stays 450 / 256 = 1.758 against the limit of at least
@@ -957,7 +957,7 @@ that trial's extraction. It ran no bench, drop analysis or whole sign-off, and r
        32 words need 81.9 ns of ``out_clk``, so the link keeps up.
      - none
      - none needed
-     - the sign-off's ``bench`` and ``goals`` (``bench_realtime_ratio``) under both configurations (run r39)
+     - the sign-off's ``bench`` and ``goals`` (``bench_realtime_ratio``) under both configurations (run r40)
    * - S10
      - ``func_1250.sdc`` differs from ``func.sdc`` in exactly the plan's lines, and ``shift_1250.sdc`` from
        ``shift.sdc`` in the reset bound alone. Each also opens with a header of four and two lines that

@@ -473,7 +473,7 @@ within ``u_rewind``                                                         +88.
 trigger port into a ``u_trigger`` clock gate                                +93.9
 ==========================================================================  ================
 
-The 1.125 GHz grade was not signed off on trial t5. Run r39 builds a fresh clone with ``make signoff``, which is
+The 1.125 GHz grade was not signed off on trial t5. Run r40 builds a fresh clone with ``make signoff``, which is
 to rebuild the same layout, and gives the release's figures for both grades.
 
 Static drop

@@ -8,7 +8,7 @@ clock pair, and whether the path passes delay cells). Five trials were built, t1
 in a build folder of its own; t4 and t5 ran in a copy of the tree that differed from the landed one only by the
 setting under trial. Each was judged by the sign-off's ``--only slack,electrical`` (and ``clocks`` where named)
 under ``signoff/honfleur_drb_1250.toml`` and, for t1 and t2, under ``signoff/honfleur_drb.toml``. No whole
-sign-off was run on a trial; the drop, DRC, LVS, power, bench and the rest come from run r39.
+sign-off was run on a trial; the drop, DRC, LVS, power, bench and the rest come from run r40.
 
 Synthesis at 800 ps gave 48,734 cells (48,128 at 888.9 ps) and met the clock by its own estimate with 4 ps to
 spare.
@@ -46,7 +46,7 @@ hold cells over 1.2% of cell area                   1.43% (t2, t3)    placement 
                                                                       buffers; hold after routing to 7 ps
 crossing skew at the crossing registers             32.1 ps (t1,      the crossing stage's leaf may end     14.3 ps (t5,
                                                     flow)             2 ps past the reference               flow)
-drop at row ends beside the macros                  2.03% VDD (r36)   a strap pair at each row end beside   run r39
+drop at row ends beside the macros                  2.03% VDD (r36)   a strap pair at each row end beside   run r40
                                                                       a macro (20 pairs)
 ==================================================  ================  ====================================  ================
 
