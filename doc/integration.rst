@@ -73,8 +73,10 @@ Every setup check is tighter at 1.25 GHz and every hold check is the same at bot
 "Speed grades"). The sign-off configurations are ``signoff/honfleur_drb.toml`` for 1.125 GHz and
 ``signoff/honfleur_drb_1250.toml`` for 1.25 GHz, and ``make signoff`` runs both.
 
-The figures in these notes are those of release 1.5 at 1.125 GHz (runs r31 and r36) unless a section says
-otherwise. Release 1.6's figures, for its layout and for each grade, come from its release run.
+The figures in the sections below are those of release 1.5 at 1.125 GHz (runs r31 and r36) unless a section says
+otherwise; they have not been renewed for release 1.6. Release 1.6's figures, for its layout and for each grade,
+are in the README's table of targets, the release notes and record r40, and its hand-off set carries its own
+figure table (``honfleur_drb_figures.rst``).
 
 Outline
 -------

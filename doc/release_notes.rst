@@ -8,6 +8,7 @@ release first and then the ECO.
 =======  =======  =====================================  ===========================================  ==========
 release  commit   output of the requantizer              rebuilt by                                   records
 =======  =======  =====================================  ===========================================  ==========
+1.6      720d744  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r38 to r41
 1.5      dc085d8  half to even, clip [-127, 127] by ECO  ``make signoff`` (builds 1.4, then the ECO)  r33 to r37
 1.4      3350766  half to even, clip [-128, 127]         ``make signoff``                             r29 to r32
 1.3      ad7111c  half to even by ECO on 1.2             ``make signoff`` (builds 1.2, then its ECO)  r25 to r28
@@ -24,6 +25,74 @@ with its record.
 Each release's table sets its figures beside those of the release before, and each column names the run that
 gave it. Timing and clock figures are from the sign-off's extraction at each corner. Paths through the SRAMs rest
 on their typical-only views and are estimates, and so does the power.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 720d744. It lays the block out again with release 1.5's symmetric clip in the RTL, and adds
+a faster bin: the one routed layout is closed under the 1.25 GHz grade's constraints (``core_clk`` at 800 ps,
+``ing_clk`` at 3.2 ns, ``constraints/func_1250.sdc`` and ``shift_1250.sdc``) and signed off under both
+``signoff/honfleur_drb.toml`` (1.125 GHz, the specification's limits) and ``signoff/honfleur_drb_1250.toml``
+(the same limits at 800 ps and 3.2 ns, the macros' power for the drop scaled to 5.0 and 3.334 mW). The plan
+gives both grades (section "Speed grades"), and review rows S1 to S11 its review. Function, ports, outline and
+the starting utilization are release 1.5's.
+
+The locked testbench is release 1.5's, with its run of clip cases, and the clip's five planted bugs are release
+faults of both configurations. The ECO's configuration, patches and scripts left the tree, so release 1.5 is
+rebuilt from its own commit.
+
+Run r40, a fresh clone of 720d744 built with ``make signoff SIGNOFF_FLAGS=--record`` in 93 minutes, gave SIGNOFF
+PASS under both configurations (28 checks each), the hand-off netlist proved equal to the RTL, the hand-off set
+of four modes (``func``, ``shift``, ``func_1250``, ``shift_1250``) at three corners written and read back, and
+every own check passed at both grades. ``runs/signoff.csv`` holds both configurations' figures. Run r39, the same
+build one commit earlier, failed only the routing check, on two end-of-line markers that the router had left
+beside a register's pin; the last hold stages now move such a register and route its nets again.
+
+The failing classes at 800 ps and what fixed each (record r38):
+
+==================================================  ==========================  ====================================
+class                                               worst before                fixed by
+==================================================  ==========================  ====================================
+``ing_clk`` registers into ``core_clk`` registers,  -395.7 ps after the scan    the setup repair at global route
+gates and tap macros through shift's hold cells     reorder stage (t1)          (unchanged)
+shift's last hold repair sizing cells on            -15.3 ps at a tap macro's   the last two stages time both modes
+functional paths with no view of their setup        enable, slew 0.373 ns (t1)  at SS and FF in one session
+hold cells                                          1.43% of cell area (t2)     placement takes no delay cells;
+                                                                                hold after routing to 7 ps
+crossing skew                                       32.1 ps, flow (t1)          a crossing leaf may end 2 ps past
+                                                                                the reference
+drop at row ends beside the macros                  2.03% on VDD (release 1.5)  a strap pair at each such row end
+router markers at a register's pin                  2, routing failed (r39)     the register moves, nets rerouted
+==================================================  ==========================  ====================================
+
+No logic class failed: at placement the filter's multiply had +43.0 ps, the trigger's +48.7 ps and the guard
++50.7 ps at 800 ps, so the accumulator recurrence and the guard close in one core cycle as the RTL stands, and no
+RTL change was made for the grade.
+
+Release 1.5 and release 1.6 at each grade, the sign-off's figures on its extraction, clock and scan figures from
+the own checks:
+
+==============================================  ==========================  ==========================  ==========================
+figure                                          release 1.5 (run r36)       1.6, 1.125 GHz (run r40)    1.6, 1.25 GHz (run r40)
+==============================================  ==========================  ==========================  ==========================
+setup, func, SS / TT / FF                       +73.8 / +219.9 / +270.4 ps  +101.2 / +236.0 / +265.2    +15.0 / +150.9 / +179.0
+setup, shift, SS / TT / FF                      +811.9 / +835.5 / +847.2    +802.5 / +829.1 / +842.0    +713.6 / +740.2 / +753.1
+hold, both modes, SS / TT / FF                  +26.3 / +16.5 / +7.94 ps    +19.2 / +13.4 / +7.96 ps    +19.2 / +13.4 / +7.96 ps
+hold buffers and delay cells                    1,870 (1.09%)               1,512 (0.93%)               1,512 (0.93%)
+SLVT share of instances                         9.42%                       12.21%                      12.21%
+standard-cell area, routed                      11,128 um2                  11,185 um2                  11,185 um2
+power on the workload (TT)                      101.02 mW                   101.22 mW                   112.27 mW
+standard-cell power on the workload (TT)        14.98 mW                    15.19 mW                    16.85 mW
+static IR drop, VDD / VSS                       2.03 / 1.78%                1.49 / 1.52%                1.65 / 1.68%
+skew at the crossing registers, SS / TT / FF    18.9 / 15.3 / 13.6 ps       18.6 / 16.1 / 22.0 ps       the same layout
+core_clk skew and insertion, SS                 35.0, 261.0 ps              34.8, 286.4 ps              the same layout
+die area                                        85,614 um2                  85,707 um2                  85,707 um2
+==============================================  ==========================  ==========================  ==========================
+
+The power runs the bench's workload at each grade's period. The tightest path of the 1.25 GHz grade runs from
+``u_ing_to_core``'s item index to tap macro 3's enable, about 200 um, through hold cells that shift needs; it is
+an open item (review rows S5 and S6), as are the late clocks of ring banks 0, 1 and 3 and tap macro 3 at the
+tree's estimate. The release runs of both configurations are record r41.
 
 Release 1.5
 -----------

@@ -4,8 +4,8 @@ Runs
 Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
 ``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
 Area is standard-cell area without macros: the sign-off's figure for a whole sign-off, and the flow's own count,
-which takes in more cells, for trials. The trials of record r38 are timed at 800 ps (the 1.25 GHz grade) under
-that grade's sign-off configuration, and their DRC column counts the router's markers. A figure that the record
+which takes in more cells, for trials. The trials of record r38 and runs r39 and r40 are timed at 800 ps (the 1.25 GHz
+grade) under that grade's sign-off configuration; the trials' DRC column counts the router's markers. A figure that the record
 does not give is marked n/r. The trials of
 record r13 (t12a to t12r) give, where they reached the sign-off's slack check ("GDS, slack"), that check's
 slack, and otherwise the flow's setup after the tree's repair or at the end and the worst hold of the history's
@@ -91,4 +91,6 @@ t38b   Grade trials (r38), t2      GDS, slack          +8.3     0        +7.91  
 t38c   Grade trials (r38), t3      GDS, slack          +41.7    0        +7.91     n/r       0      11,669
 t38d   Grade trials (r38), t4      GDS, slack          +37.3    0        +7.91     n/r       0      11,694
 t38e   Grade trials (r38), t5      GDS, slack          +15.0    0        +7.96     1         2      11,613
+r39    Release 1.6, first build    GDS, sign-off       +15.0    0        +7.96     1         3      11,185
+r40    Release 1.6, clean build    GDS, sign-off       +15.0    0        +7.96     1         0      11,185
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
