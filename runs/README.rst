@@ -93,4 +93,5 @@ t38d   Grade trials (r38), t4      GDS, slack          +37.3    0        +7.91  
 t38e   Grade trials (r38), t5      GDS, slack          +15.0    0        +7.96     1         2      11,613
 r39    Release 1.6, first build    GDS, sign-off       +15.0    0        +7.96     1         3      11,185
 r40    Release 1.6, clean build    GDS, sign-off       +15.0    0        +7.96     1         0      11,185
+r41    Release 1.6, release runs   GDS, sign-off       +15.0    0        +7.96     1         0      11,185
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
