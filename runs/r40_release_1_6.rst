@@ -49,4 +49,4 @@ differently. The sign-off's hold figure (7.96 ps) meets the block's goal of 6 ps
 and ``signoff/pending`` lists it. Release 1.5's hand-off table read 8.0 ps at FF.
 
 The mutant draw was the same as run r36's, with no mutant in the clip logic; the survivor is the listed
-equivalent mutant in ``rewind``. The release runs of both configurations are record r41.
+equivalent mutant in ``rewind``. The release runs of both configurations passed (record r41).
