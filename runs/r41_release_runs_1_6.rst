@@ -39,3 +39,10 @@ same way:
 The first release run started while run r40's own checks were still running, so its time is not that of a run
 alone. The sign-off does not allow ``--record`` and ``--release`` in one run, so the release runs are second runs
 on the same layout.
+
+CI of the release
+-----------------
+
+``.ci/run`` in a fresh clone of b711874 with an empty build folder, alone on the machine, passed in 21.1 minutes
+(1,264 s), over the budget of 20. The mutants took 1,257 s against 1,091 s in record r37, since every mutant now
+runs the bench with its run of clip cases; the layout part ran beside them. CI's time is a listed miss.
