@@ -43,8 +43,8 @@ In functional mode ``scan_en`` is held low and ``scan_in`` is ignored. ``scan_ou
 and becomes the chain outputs once scan is inserted.
 
 Every output is driven from a register. ``out_data`` and ``out_ctrl`` hold their last value while
-``out_valid`` is low, and are zero after ``out_rst_n``. ``trig_accept`` is low in every cycle in which
-``trig_ready`` is low.
+``out_valid`` is low, and are zero from the edge after the one at which ``out_credit_ready`` falls, until the
+next word. ``trig_accept`` is low in every cycle in which ``trig_ready`` is low.
 
 Port timing
 ~~~~~~~~~~~
@@ -157,9 +157,9 @@ Tap segment for set s, channel c
 Delay table, scale table
     The 64 values are collected and, once the whole packet has arrived, take effect together. While a capture
     runs, they wait and take effect when it ends. A table packet cut short (a bad header, ``ing_rst_n``, or
-    ``core_rst_n`` during the packet) has no effect. Only one table of each kind can wait: a table packet that
-    starts while a complete one of its kind waits for the end of a capture discards the waiting one, whether or
-    not the new one completes.
+    ``core_rst_n`` during its payload) has no effect. Only one table of each kind can wait: a table packet whose
+    first payload word arrives while a complete one of its kind waits for the end of a capture discards the
+    waiting one, whether or not the new one completes.
 
 Capture length N
     The number of output steps of the next capture (0 to 65535). It takes effect at the next trigger that is
@@ -169,6 +169,7 @@ Diagnostic inversion with mask M
     The next ring word written after the packet is stored XORed with M (after encoding). One bit set in M gives a
     corrected error when the word is read, two bits an uncorrectable one. The mask is used once. Two inversion
     packets before a ring word is written combine by XOR. ``ing_rst_n`` and ``core_rst_n`` clear a pending mask.
+    With three or more bits set, the word's data and counts are undefined.
 
 Tap loads
 ~~~~~~~~~
@@ -184,18 +185,18 @@ set is unloaded after ``core_rst_n``.
 - A load is cut short by a bad header, by ``ing_rst_n`` and by ``core_rst_n``. A load that is cut short leaves its
   set unloaded, and the rest of its segments is ignored, even where the packet goes on after a core reset has
   ended. The core takes taps four at a time, so a first segment cut short before its fourth tap word has not
-  started the load, and the set keeps its taps and its state. The ingest keeps the words of a group. Where the ingest takes a first
-  segment's tap h_3 at the edge that ends cycle j, a core reset whose last cycle in reset (after the core's
-  synchronizer) is cycle j + 4 or earlier does not cut that segment, and its load starts at h_3 with all four
-  words. A reset whose last cycle is later cuts it short.
+  started the load, and the set keeps its taps and its state. The ingest keeps the words of a group. Where the
+  ingest takes a first segment's tap h_3 at the edge that ends cycle j, a core reset whose last cycle in reset
+  (after the core's synchronizer) is cycle j + 4 or earlier does not cut that segment, and its load starts at
+  h_3 with all four words. A reset whose last cycle is later cuts it short.
 - The core sees tap words four at a time, so a load in progress ends at tap h_3 of the segment that starts
   another load or does not continue it, not at that segment's header. A first segment that is cut short before
   its tap h_3 was cut by ``ing_rst_n`` or ``core_rst_n``, which cut the earlier load short too. Either way the
   earlier load's set stays unloaded, and the set of the segment that was cut short keeps its taps and its state.
 - A load whose start the core sees while its set is in use by a capture is dropped whole: its segments are
-  ignored, the set keeps its taps and stays loaded, and the load counts once in the next trailer's dropped-loads
-  field. A set is in use from the handshake that accepts a trigger on it until its capture's trailer has been
-  written.
+  ignored, the set keeps its taps and stays loaded, even if the dropped load is later cut short, and the load
+  counts once in the next trailer's dropped-loads field. A set is in use from the handshake that accepts a
+  trigger on it until its capture's trailer has been written.
 
 So a capture never uses a mix of old and new taps, and a trigger on a set that is being loaded is refused.
 
@@ -233,11 +234,13 @@ Accept rule
 Let D_max = floor(DM x K_max / 65536), where K_max is the largest of the 64 delay constants in effect, and
 t_min = T - D_max, the start of the most delayed channel. Let ``newest`` be the last sample time whose frame has
 been written whole, and ``start`` the sample index that opened the valid window. With
-A = min(newest - start, 508) and d = newest - (t_min - 15), the trigger is accepted when all of these hold:
+A = min(newest - start, 508), where newest - start is counted as the sample times since the window opened,
+without wrap-around, and d = newest - (t_min - 15), the trigger is accepted when all of these hold:
 
 1. no capture is running (from an accepting handshake to its trailer being written);
 2. the tap set is loaded;
-3. the valid window is not empty (a frame has been written whole since the window opened);
+3. the valid window is not empty (a frame has been written whole since the window opened), both when ``newest``
+   is read and in the decision cycle;
 4. the output domain is out of reset;
 5. -512 <= d <= A.
 
@@ -248,8 +251,10 @@ whether a capture runs, the set is loaded, the window is empty and the output is
 which is the cycle before the handshake. A test that places a trigger on the edge of condition 5 must keep
 ``newest`` unchanged over those cycles. The output domain entering reset refuses the trigger if the core sees it
 by the decision cycle, and ends the new capture at once if the core sees it in the handshake cycle, as it would
-end a running one. Tap loads and window restarts are ordered against the decision in the same way, as the next
-section states. So a capture never runs on taps, a window or an output that changed under its decision.
+end a running one. The core sees the output domain enter or leave reset at the second or third ``core_clk`` edge
+after ``out_credit_ready`` falls or rises. Tap loads and window restarts are ordered against the decision in the
+same way, as the next section states. So a capture never runs on taps, a window or an output that changed under
+its decision.
 
 Loads and restarts during the decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,12 +278,23 @@ load start                           the edge that takes tap h_3, payload word 3
 window restart by a data frame       the edge that takes the frame's payload word 0              cycle j + 8
 window restart by ``ing_rst_n``      the second edge after ``ing_rst_n`` falls, at which the     cycle j + 7
                                      reset takes effect
+frame written whole                  the edge that takes the frame's payload word 31 (``newest``  cycle j + 8
+                                     moves, the window opens)
+delay or scale table in effect       the edge that takes payload word 63, when no capture (and,  cycle j + 8
+                                     for a delay table, no decision) holds the table
+set loaded                           the edge that takes tap h_15 of the load's segment for      cycle j + 7
+                                     channel 63
+capture length in effect             the edge that takes the packet's header                     cycle j + 7
 ===================================  ==========================================================  ===========
 
 The core takes tap words four at a time, and it sees a data frame start with the frame's first payload word, so
 neither event starts with its packet's header. With the handshake in cycle 6, a trigger is refused when tap h_3
 is taken at the edge that ends cycle -1 or earlier, when the restarting frame's word 0 is taken at the edge that
 ends cycle -3 or earlier, and when the ingest reset takes effect at the edge that ends cycle -2 or earlier.
+
+A capture takes the capture length and scales in effect in its handshake cycle. A delay table does not take
+effect from cycle 2 of a trigger's presentation to its handshake. It waits until the trigger is refused or its
+capture ends, so D_max and the capture use the same constants.
 
 Capture
 -------
@@ -350,7 +366,8 @@ SEC-DED
 Every ring word read by a capture is checked. A single-bit error is corrected, and counted as corrected. A
 double-bit error is counted as uncorrectable, and the stored bits 31:0 are used as read. Each visit reads its
 channel's word, so a word that holds two channels counts once for each channel that is visited. Counts cover
-every visit of the capture, fill steps included, and saturate at 4095.
+every visit of the capture, fill steps included, and saturate at 4095. In an aborted capture they cover the
+visits made up to the abort, including those whose words were dropped.
 
 Output
 ------
@@ -398,7 +415,8 @@ bits     field                 value
 49:34    steps                 output steps whose 32 words were all sent
 33:22    corrected             corrected words read, saturating
 21:10    uncorrectable         uncorrectable words read, saturating
-9:2      dropped loads         tap loads dropped since the previous trailer, saturating at 255
+9:2      dropped loads         tap loads dropped since the previous trailer was written to the
+                               output queue, saturating at 255
 1:0      zero
 =======  ====================  ================================================================
 
@@ -435,17 +453,21 @@ Each reset port is asynchronous and is synchronized inside, so its effect starts
 it falls, with that clock running, and ends two cycles after it rises. A reset must be held for at least four
 cycles of its clock. The other domains keep running. From power-up until a domain's reset has taken effect, the
 outputs of that domain are undefined, so the first reset of every domain must be applied with its clock running.
+No trigger may be presented before the core has seen the output domain's first reset.
 
 ``ing_rst_n`` alone
     The parser hunts, and what it was doing is dropped. A tap load in progress is cut short and a table packet in
     progress has no effect. The core side sees the ingest in reset: the valid window restarts, and a running
-    capture ends with a trailer whose status is 2. Ingest words are ignored while the ingest is in reset.
+    capture ends with a trailer whose status is 2. Ingest words taken at the edge at which the reset takes
+    effect, and at every edge up to and including the one at which it ends, are ignored.
 
 ``core_rst_n`` alone
     A running capture ends with no trailer. The window is empty, every configuration value returns to its reset
-    value, and every tap set is unloaded. ``trig_ready`` is low. The output queue is emptied on both sides, so
-    words not yet sent are lost, and ``out_valid`` stays low until a new capture sends its header. Frames and
-    packets that arrive while the core is in reset are lost, and a frame whose first word was lost is not counted
+    value, and every tap set is unloaded. ``trig_ready`` is low. The output queue is emptied on both sides.
+    Words already in the output queue may still leave, each correct, for up to four ``out_clk`` cycles after the
+    core's reset takes effect. ``out_valid`` then stays low until a new capture sends its header. A packet is
+    lost when the core is in reset at any time from its first payload word to its last (a capture length, when
+    its header arrives in the reset). A header alone in the reset loses nothing. A frame so cut is not counted
     as written. A tap load follows the rule of the tap loads above, since the core sees tap words four at a time.
 
 ``out_rst_n`` alone
@@ -486,7 +508,8 @@ tap load into another set during a capture     applied
 trigger on a set that is being loaded          refused
 load of a trigger's set during its decision    refused if the core sees the load start by the decision cycle,
                                                else the load is dropped whole and counted
-delay or scale table during a capture          takes effect when the capture's trailer is written
+delay or scale table during a capture          takes effect when the capture ends (its trailer is written, or
+                                               ``out_rst_n`` cuts it)
 capture length during a capture                takes effect at the next accepted trigger
 trigger during a capture                       refused
 trigger while the core domain is in reset      no handshake until reset ends; then decided within 6 cycles
