@@ -74,12 +74,20 @@ module honfleur_drb_tb;
     out_period = 2.56;
   end
 
+  // core_rst_n edges placed on a core_clk edge
+  bit core_rise_on_edge = 0;
+  bit core_fall_on_edge = 0;
+
   // ing_clk is core_clk divided by four from the same edges
   initial begin
     int phase;
     phase = 0;
     #1;
     forever begin
+      // a rise made before the edge, which the synchronizer takes at that edge
+      if (core_rise_on_edge)
+        core_rst_n = 1;
+      core_rise_on_edge = 0;
       core_clk = 1;
       if (phase == 0)
         ing_clk = 1;
@@ -91,6 +99,14 @@ module honfleur_drb_tb;
       phase = (phase + 1) % 4;
     end
   end
+
+  // A fall made after the edge, which the synchronizer takes only at the next one. The nonblocking assignment
+  // stands in an always block because a simulator may run one in an initial block as a blocking one.
+  always @(posedge core_clk)
+    if (core_fall_on_edge) begin
+      core_rst_n <= 0;
+      core_fall_on_edge <= 0;
+    end
 
   initial begin
     #1.3137;
@@ -167,6 +183,7 @@ module honfleur_drb_tb;
   longint out_words_total;
   logic credit_ready_seen = 0;
   bit ready_wrong;
+  logic [63:0] last_trailer = 0;
   bit taken_in_reset;
   int credits_waited;
 
@@ -252,6 +269,8 @@ module honfleur_drb_tb;
       out_words_total++;
       if (^{out_data, out_ctrl} === 1'bx)
         report_error("unknown bits in an output word");
+      if (out_ctrl === 1 && out_data[63:60] == 4'h2)
+        last_trailer = out_data;
       model.output_word(core_cycle, out_ctrl, out_data);
       if (formatter_reset_at_edge)
         report_error("word sent while the link formatter is in reset");
@@ -313,8 +332,11 @@ module honfleur_drb_tb;
         trigger_first = core_cycle;
     end
 
-    if (core_cycle >= 4 && core_reset_at_edge && trig_ready !== 0)
+    // from the first cycle of a core reset, in which core_sync2 is low, to the first cycle after it
+    if (core_cycle >= 4 && (!core_sync2 || core_reset_at_edge) && trig_ready !== 0)
       report_error("trig_ready high while the core domain is in reset");
+    if (core_cycle >= 4 && (!core_sync2 || core_reset_at_edge) && trig_accept !== 0)
+      report_error("trig_accept high while the core domain is in reset");
     if (core_cycle >= 4 && trig_ready === 1 && !trig_valid)
       report_error("trig_ready high with no trigger presented");
     if (core_cycle >= 4 && trig_accept === 1 && trig_ready !== 1)
@@ -336,6 +358,12 @@ module honfleur_drb_tb;
     else if (trigger_busy && trigger_cycles >= 6 && !trigger_late) begin
       trigger_late = 1;
       report_error($sformatf("no handshake within 6 cycles of trigger %h", trig_data));
+    end
+
+    // a trigger held through a core reset is decided from the first cycle after it
+    if (trigger_busy && !core_sync2) begin
+      trigger_cycles = 0;
+      trigger_first = -1;
     end
   end
 
@@ -1632,6 +1660,172 @@ module honfleur_drb_tb;
     end
   endtask
 
+  // A trigger that meets the accept rule is held while a core reset of 100 cycles takes effect in each cycle from
+  // seven cycles before its handshake to three after it. A reset in effect by the handshake cycle leaves no
+  // handshake until it ends, and the trigger, still presented, is then refused within 6 cycles. A later reset cuts
+  // the capture that the trigger started.
+  task automatic run_reset_handshake();
+    honfleur_drb_capture cap;
+    bit accept;
+    int expected;
+    longint first;
+    longint handshake;
+    int decision;
+    string outcomes;
+
+    start_up();
+    load_set(0, 600);
+    send_length(1);
+    next_sample = 24'h610000;
+    send_frames(20, 33, 1);
+    core_wait(60);
+    timed_trigger(trigger_word(newest() - 24'd2, 16'd0, 0, 8'h01), accept, expected, first, handshake);
+    if (!accept)
+      report_error("trigger with no core reset refused");
+    decision = int'(handshake - first);
+    wait_capture(model.last_capture(), 20000);
+
+    // cycles of the trigger count from its first presentation, cycles after the reset from its end
+    outcomes = "";
+    for (int offset = -7; offset <= 3; offset++) begin
+      longint presented;
+      longint wanted;
+      longint from;
+      longint to;
+      int index;
+      int effect;
+
+      @(negedge core_clk);
+      presented = core_cycle + 12;
+      wanted = presented + longint'(decision);
+      from = wanted + longint'(offset);
+      to = from + 100;
+      effect = int'(from - presented) + 1;
+      index = trigger_results.size();
+      fork
+        core_reset_window(from, to);
+        begin
+          while (core_cycle < presented - 1)
+            @(negedge core_clk);
+          @(posedge core_clk);
+          trigger_queue.push_back(trigger_word(newest() - 24'd2, 16'd0, 0, 8'(8'h20 + offset)));
+        end
+      join
+      while (trigger_results.size() <= index)
+        @(posedge core_clk);
+      handshake = trigger_handshakes[index];
+      accept = trigger_results[index];
+      expected = trigger_expected[index];
+
+      if (from > wanted) begin
+        if (handshake != wanted || !accept)
+          report_error($sformatf("bench: trigger before a core reset: handshake in cycle %0d accept %0d, wanted %0d",
+                                 handshake - presented + 1, accept, decision + 1));
+        if (!model.last_capture().cut)
+          report_error("capture not cut by the core reset");
+        outcomes = {outcomes, $sformatf(" %0d %s and cut,", effect, outcome(accept))};
+      end
+      else if (handshake < from)
+        report_error($sformatf("bench: handshake in cycle %0d of a trigger, before the core reset from cycle %0d",
+                               handshake - presented + 1, effect));
+      else if (handshake < to) begin
+        report_error($sformatf("core reset from cycle %0d of a trigger: handshake in cycle %0d of the reset", effect,
+                               handshake - from + 1));
+        outcomes = {outcomes, $sformatf(" %0d %s in the reset,", effect, outcome(accept))};
+      end
+      else begin
+        if (handshake - to >= 6)
+          report_error($sformatf("trigger held through a core reset: handshake in cycle %0d after it",
+                                 handshake - to + 1));
+        outcomes = {outcomes, $sformatf(" %0d %s %0d after,", effect, outcome(accept), handshake - to + 1)};
+      end
+      if (from <= wanted && (accept || expected != 0))
+        report_error($sformatf("trigger held through a core reset: trig_accept %0d, model %0d, wanted 0", accept,
+                               expected));
+
+      // the reset unloaded set 0 and emptied the window
+      core_wait(60);
+      load_set(0, 600);
+      send_length(1);
+      send_frames(20, 33, 1);
+      core_wait(60);
+    end
+    $display("handshake in cycle %0d; core reset from cycle, trigger outcome and cycle after the reset:%s",
+             decision + 1, outcomes);
+
+    start_capture(trigger_word(newest() - 24'd2, 16'd0, 0, 8'h30), "capture after the last core reset", cap);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture after the last core reset");
+  endtask
+
+  // A core reset of exactly four cycles whose port edges both land on core_clk edges, so that the synchronizer
+  // misses the fall at its edge, takes the rise at its edge and keeps the core in reset for three cycles. The
+  // first of them starts phase core_clk edges after an ing_clk edge.
+  task automatic aligned_core_reset(input int phase);
+    longint ing_cycle;
+    @(posedge ing_clk);
+    @(negedge core_clk);
+    ing_cycle = core_cycle;
+    repeat ((phase + 2) % 4 + 3) @(negedge core_clk);
+    core_fall_on_edge = 1;
+    repeat (4) @(negedge core_clk);
+    core_rise_on_edge = 1;
+    core_wait(8);
+    if (model.core_reset_end_at - model.core_reset_at != 3 || (model.core_reset_at - ing_cycle) % 4 != phase)
+      report_error($sformatf("bench: core reset in cycles %0d to %0d, wanted three cycles from phase %0d of ing_clk",
+                             model.core_reset_at, model.core_reset_end_at - 1, phase));
+  endtask
+
+  // the error counts in the trailer of the capture last seen
+  function void trailer_counts(honfleur_drb_capture cap, int uncorrectable, string why);
+    if (!cap.trailer_seen || last_trailer[57:50] != cap.tag)
+      report_error($sformatf("%s: no trailer of capture %0d", why, cap.id));
+    else if (last_trailer[33:22] != 0 || last_trailer[21:10] != uncorrectable)
+      report_error($sformatf("%s: trailer counts %0d corrected %0d uncorrectable, wanted 0 and %0d", why,
+                             last_trailer[33:22], last_trailer[21:10], uncorrectable));
+  endfunction
+
+  // A two-bit inversion mask pending over a core reset of the minimum length, at each phase of ing_clk, with no
+  // ring word between them. The first frame after the reset must be stored as sent.
+  task automatic run_reset_mask();
+    honfleur_drb_capture cap;
+    bit [23:0] first;
+    string why;
+
+    start_up();
+    next_sample = 24'h330000;
+    for (int phase = 0; phase < 4; phase++) begin
+      why = $sformatf("capture over the first frame after a core reset at phase %0d of ing_clk", phase);
+      send_inversion((39'h1 << 3) | (39'h1 << 9));
+      ing_idle(30);
+      if (!model.mask_pending)
+        report_error("bench: no inversion mask pending before the core reset");
+      aligned_core_reset(phase);
+      core_wait(60);
+      first = next_sample + 24'd64;
+      next_sample = first;
+      send_frames(20, 33, 1);
+      load_set(0, 600);
+      send_length(1);
+      ing_idle(20);
+      start_capture(trigger_word(first + 24'd15, 16'd0, 0, 8'(8'h40 + phase)), why, cap);
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, why);
+      trailer_counts(cap, 0, why);
+    end
+
+    // the same mask with no reset inverts the first word after it, in channels 0 and 1
+    send_inversion((39'h1 << 3) | (39'h1 << 9));
+    ing_idle(4);
+    first = next_sample;
+    send_frames(20, 33, 1);
+    ing_idle(20);
+    start_capture(trigger_word(first + 24'd15, 16'd0, 0, 8'h44), "capture over a frame under the mask", cap);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, "capture over a frame under the mask");
+    trailer_counts(cap, 2, "capture over a frame under the mask");
+  endtask
+
   // window restarts mid-capture
   task automatic run_restart();
     honfleur_drb_capture cap;
@@ -2603,6 +2797,8 @@ module honfleur_drb_tb;
       "reset_load": run_reset_load();
       "load_cut": run_load_cut();
       "reset_rewind": run_reset_rewind();
+      "reset_handshake": run_reset_handshake();
+      "reset_mask": run_reset_mask();
       "reload": run_reload();
       "restart": run_restart();
       "catchup": run_catchup();
