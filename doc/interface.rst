@@ -42,9 +42,10 @@ holds at both.
 In functional mode ``scan_en`` is held low and ``scan_in`` is ignored. ``scan_out`` is driven low by the RTL
 and becomes the chain outputs once scan is inserted.
 
-Every output is driven from a register. ``out_data`` and ``out_ctrl`` hold their last value while
-``out_valid`` is low, and are zero from the edge after the one at which ``out_credit_ready`` falls, until the
-next word. ``trig_accept`` is low in every cycle in which ``trig_ready`` is low.
+Every output is driven from a register, ``trig_ready`` and ``trig_accept`` through a gate that holds them low
+while the core domain is in reset. ``out_data`` and ``out_ctrl`` hold their last value while ``out_valid`` is
+low, and are zero from the edge after the one at which ``out_credit_ready`` falls, until the next word.
+``trig_accept`` is low in every cycle in which ``trig_ready`` is low.
 
 Port timing
 ~~~~~~~~~~~

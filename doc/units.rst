@@ -38,9 +38,12 @@ Resets
 ------
 
 ``honfleur_drb`` synchronizes each reset port with a ``sync_2ff`` in its own domain and gives each unit an
-active-high synchronous reset: ``core_rst``, ``ing_rst``
-and ``out_rst``. Because no scan flop has an asynchronous clear, ``sync_2ff`` takes the raw reset as data: its
-output is ``rst_n`` delayed by two cycles, and the unit resets are its inverse.
+active-high synchronous reset: ``core_rst``, ``ing_rst`` and ``out_rst``. Because no scan flop has an
+asynchronous clear, ``sync_2ff`` takes the raw reset as data: its output is ``rst_n`` delayed by two cycles, and
+the unit resets are its inverse.
+
+A register that a unit reset clears can still load at the edge at which that reset rises. ``trigger`` therefore
+gates ``trig_ready`` and ``trig_accept`` with ``core_rst``, so that both are low from the reset's first cycle.
 
 Which domain sees which other domain's reset:
 
@@ -48,6 +51,8 @@ Which domain sees which other domain's reset:
 signal                 domain        source
 =====================  ============  ===================================================================
 ing_in_reset           core          ``ing_to_core``: ingest reset, seen in the core domain
+core_in_reset_ing      ing           ``ing_to_core``: core reset, stretched by one core cycle and sampled
+                                     by ``ing_clk``, which clears the pending inversion mask
 out_in_reset           core          ``out_fifo``: output reset, seen in the core domain through sync_2ff
 core_in_reset_out      out           ``out_fifo``: core reset, seen in the output domain through sync_2ff
 =====================  ============  ===================================================================

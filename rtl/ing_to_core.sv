@@ -30,6 +30,8 @@ module ing_to_core (
   logic load;
   logic toggle;
   logic reset_seen;
+  logic core_rst_last;
+  logic core_reset_level;
   logic ing_unit_clk;
   logic item_clk;
   logic sample_clk;
@@ -42,7 +44,7 @@ module ing_to_core (
   // ingest side clocks
   clock_gate u_ing_unit_gate (
     .clk         (ing_clk),
-    .enable      (load | ing_rst | reset_seen | core_rst | core_in_reset_ing),
+    .enable      (load | ing_rst | reset_seen | core_reset_level | core_in_reset_ing),
     .test_enable (scan_en),
     .gclk        (ing_unit_clk)
   );
@@ -81,7 +83,7 @@ module ing_to_core (
   // side can drop exactly the toggle change that the reset causes
   always_ff @(posedge ing_unit_clk) begin
     reset_seen <= ing_rst;
-    core_in_reset_ing <= core_rst;
+    core_in_reset_ing <= core_reset_level;
   end
 
   // holding registers
@@ -107,9 +109,13 @@ module ing_to_core (
   logic core_unit_clk;
   logic toggle_core;
 
+  // A core reset can last only three core cycles, fewer than one ing_clk period, so the ingest side
+  // reads it stretched by one core cycle. Four core edges in a row always include an ing_clk edge.
+  assign core_reset_level = core_rst | core_rst_last;
+
   clock_gate u_core_unit_gate (
     .clk         (core_clk),
-    .enable      (core_rst | item_valid | (toggle ^ toggle_core) | (reset_seen ^ ing_in_reset)),
+    .enable      (core_reset_level | item_valid | (toggle ^ toggle_core) | (reset_seen ^ ing_in_reset)),
     .test_enable (scan_en),
     .gclk        (core_unit_clk)
   );
@@ -119,6 +125,7 @@ module ing_to_core (
   always_ff @(posedge core_unit_clk) begin
     toggle_core <= toggle;
     ing_in_reset <= reset_seen;
+    core_rst_last <= core_rst;
   end
 
   always_ff @(posedge core_unit_clk) begin

@@ -59,6 +59,8 @@ module trigger (
   logic        empty_early;
   logic        above_floor;
   logic        below_span;
+  logic        ready_reg;
+  logic        accept_reg;
 
   // input registers, since the trigger pins leave little of the cycle
   clock_gate u_word_gate (
@@ -181,15 +183,21 @@ module trigger (
   // handshake
   always_ff @(posedge control_clk) begin
     if (core_rst) begin
-      trig_ready <= 1'b0;
-      trig_accept <= 1'b0;
+      ready_reg <= 1'b0;
+      accept_reg <= 1'b0;
       cap_start <= 1'b0;
     end else begin
-      trig_ready <= (state == COMPARE);
-      trig_accept <= (state == COMPARE) & accept;
+      ready_reg <= (state == COMPARE);
+      accept_reg <= (state == COMPARE) & accept;
       cap_start <= (state == COMPARE) & accept;
     end
   end
+
+  // The handshake registers can load at the edge at which core_rst rises, so the ports are gated
+  // with it to stay low from the reset's first cycle. A capture started at that edge is cleared at
+  // the next one, with the rest of the core.
+  assign trig_ready = ready_reg & ~core_rst;
+  assign trig_accept = accept_reg & ~core_rst;
 
   clock_gate u_capture_gate (
     .clk         (clk),

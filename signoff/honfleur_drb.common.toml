@@ -306,6 +306,19 @@ patch = "tests/cases/requantizer_clip_saturated_only.patch"
 fails = "bench"
 release = true
 
+# bugs planted in the core reset's mends, which the bench's runs reset_handshake and reset_mask must catch
+[[fault]]
+name = "trigger_handshake_ungated"
+patch = "tests/cases/trigger_handshake_ungated.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "core_reset_not_stretched"
+patch = "tests/cases/core_reset_not_stretched.patch"
+fails = "bench"
+release = true
+
 [[fault]]
 name = "requantizer_clip_fixup_ignores_bit7"
 patch = "tests/cases/requantizer_clip_fixup_ignores_bit7.patch"
