@@ -585,6 +585,11 @@ patch      rounding half to even, as a patch applied to a copy         run r25  
 4b647aa    ``rtl/`` takes that patch (``rtl/requantizer.sv``)          run r25                       1.4
 patch      clip to [-127, 127], as a patch applied to a copy           run r33                       1.5
 9cd197a    ``rtl/requantizer.sv`` clips to [-127, 127]                 run r33                       after 1.5
+d487d8a    ``trig_ready``, ``trig_accept`` gated with ``core_rst``     the bench runs                1.7
+           (``rtl/trigger.sv``), and the ingest side reads             ``reset_handshake`` and
+           ``core_rst`` stretched by one core cycle                    ``reset_mask``, which fail
+           (``rtl/ing_to_core.sv``)                                    on the RTL before (record
+                                                                       r42)
 =========  ==========================================================  ============================  =============
 
 CI run time

@@ -94,4 +94,5 @@ t38e   Grade trials (r38), t5      GDS, slack          +15.0    0        +7.96  
 r39    Release 1.6, first build    GDS, sign-off       +15.0    0        +7.96     1         3      11,185
 r40    Release 1.6, clean build    GDS, sign-off       +15.0    0        +7.96     1         0      11,185
 r41    Release 1.6, release runs   GDS, sign-off       +15.0    0        +7.96     1         0      11,185
+r42    Core reset mends, trial     GDS, slack          +76.7    0        +7.95     n/r       0      11,603
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
