@@ -8,6 +8,7 @@ release first and then the ECO.
 =======  =======  =====================================  ===========================================  ==========
 release  commit   output of the requantizer              rebuilt by                                   records
 =======  =======  =====================================  ===========================================  ==========
+1.7      d487d8a  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r42 to r44
 1.6      720d744  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r38 to r41
 1.5      dc085d8  half to even, clip [-127, 127] by ECO  ``make signoff`` (builds 1.4, then the ECO)  r33 to r37
 1.4      3350766  half to even, clip [-128, 127]         ``make signoff``                             r29 to r32
@@ -25,6 +26,60 @@ with its record.
 Each release's table sets its figures beside those of the release before, and each column names the run that
 gave it. Timing and clock figures are from the sign-off's extraction at each corner. Paths through the SRAMs rest
 on their typical-only views and are estimates, and so does the power.
+
+Release 1.7
+-----------
+
+Release 1.7 is commit d487d8a. It mends two faults of release 1.6 at a core reset and lays the block out again
+from the changed RTL, with release 1.6's flow, constraints and configurations:
+
+- ``trig_ready`` and ``trig_accept`` could be high in the first cycle of a core reset, so that a trigger was
+  accepted there and its capture lost with no header. Both ports are now their registers gated with
+  ``core_rst``.
+- A core reset of the four-cycle minimum can hold ``core_rst`` for three core cycles, which the ingest domain,
+  sampling it every fourth core edge, could miss and keep a pending inversion mask. The ingest side now reads
+  ``core_rst`` stretched by one core cycle.
+
+The bench's runs ``reset_handshake`` and ``reset_mask`` fail on release 1.6's RTL and pass on this one at both
+grades, and the release faults ``trigger_handshake_ungated`` and ``core_reset_not_stretched``, each undoing one
+half of the mend, fail them (record r42). The testbench takes both runs and checks ``trig_ready`` and
+``trig_accept`` from a core reset's first cycle. Function, ports, outline rule and flow are otherwise release
+1.6's.
+
+Run r43, a fresh clone of d487d8a built with ``make signoff SIGNOFF_FLAGS=--record FIGURES_RUN=r43`` in
+158 minutes, gave SIGNOFF PASS under both configurations (28 checks each), the hand-off netlist proved equal to
+the RTL, the hand-off set of four modes at three corners written and read back, and every own check passed at
+both grades. ``runs/signoff.csv`` holds both configurations' figures. No release run (``--release``) was made on
+this layout, so the 25 release faults were not run together. The two new ones were run on the bench alone.
+
+Release 1.6 and release 1.7 at each grade, the sign-off's figures on its extraction, clock and scan figures from
+the own checks:
+
+==============================================  ==========================  ==========================  ==========================
+figure                                          1.6, both grades (run r40)  1.7, 1.125 GHz (run r43)    1.7, 1.25 GHz (run r43)
+==============================================  ==========================  ==========================  ==========================
+setup, func, SS / TT / FF (1.125 GHz)           +101.2 / +236.0 / +265.2    +162.9 / +223.2 / +250.4    n/a
+setup, func, SS / TT / FF (1.25 GHz)            +15.0 / +150.9 / +179.0     n/a                         +76.7 / +137.0 / +164.2
+setup, shift, SS (1.125 / 1.25 GHz)             +802.5 / +713.6             +821.7                      +732.8
+hold, both modes, SS / TT / FF                  +19.2 / +13.4 / +7.96 ps    +16.1 / +11.9 / +7.95 ps    +16.1 / +11.9 / +7.95 ps
+output setup of ``trig_accept``, SS             not read                    +200.5 ps                   +114.3 ps
+hold buffers and delay cells                    1,512 (0.93%)               1,212 (0.75%)               1,212 (0.75%)
+SLVT share of instances                         12.21%                      17.64%                      17.64%
+standard-cell area, routed                      11,185 um2                  11,175 um2                  11,175 um2
+power on the workload (TT), 1.125 / 1.25 GHz    101.22 / 112.27 mW          101.27 mW                   112.33 mW
+static IR drop, VDD / VSS, 1.125 GHz            1.49 / 1.52%                1.42 / 1.54%                n/a
+static IR drop, VDD / VSS, 1.25 GHz             1.65 / 1.68%                n/a                         1.58 / 1.71%
+skew at the crossing registers, SS / TT / FF    18.6 / 16.1 / 22.0 ps       18.3 / 15.9 / 14.6 ps       the same layout
+core_clk skew and insertion, SS                 34.8, 286.4 ps              41.9, 268.2 ps              the same layout
+die area                                        85,707 um2                  85,660 um2                  85,660 um2
+``make signoff``, fresh clone                   92.7 minutes                158 minutes                 the same run
+==============================================  ==========================  ==========================  ==========================
+
+The tightest path at 1.25 GHz is still the one from ``u_ing_to_core``'s item index to tap macro 3's controls,
+now +76.7 ps, and the output ``trig_accept``, through its new gate, has +114.3 ps. The last hold stages took 3.7 ps
+from that path on the flow's view (+80.3 to +76.6 ps), where in release 1.6 they took about 60 ps. The cause of
+that difference was not traced. Each configuration's sign-off took about 65 minutes, with the mutants ending
+last, against 93 minutes for the whole of run r40. The mutants' runs were not timed against release 1.6's.
 
 Release 1.6
 -----------
