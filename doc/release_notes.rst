@@ -671,10 +671,15 @@ b1a73ca    1.3      alone, mutants on the cores that the layout part leaves (``-
                     bench took 182 s on four cores and slowed the mutants to 1,212 s       (1,219 s)
 bb86357    1.5      alone, without the ECO's design and bench (mutants 1,091 s)            18.3 min        r37
                                                                                            (1,097 s)
+b711874    1.6      alone, the bench with its run of clip cases (mutants 1,257 s)          21.1 min        r41
+                                                                                           (1,264 s)
+889478b    1.7      alone, the bench with the runs ``reset_handshake`` and                 38.1 min        r44
+                    ``reset_mask`` (mutants 2,269 s, cause not traced)                     (2,285 s)
 =========  =======  =====================================================================  ==============  ======
 
-Three runs alone were over the budget. After the run of 85e4295 the layout part ran beside the function checks
+Five runs alone were over the budget. After the run of 85e4295 the layout part ran beside the function checks
 (commit e000ea9). After the run of b1a73ca the mutants took every core, sharing them with the layout part for its
 first minutes. After the run of 015fdda the ECO's design and bench left ``make ci`` again and ran in
 ``make signoff`` with the rest of the ECO's sign-off (run r36). Since the clip cases joined the locked bench at
-commit 9cd197a, they run in the function checks, and no record times CI with them.
+commit 9cd197a, they run in the function checks. Releases 1.6 and 1.7 are over the budget, and neither cause
+was mended.

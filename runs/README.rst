@@ -96,4 +96,5 @@ r40    Release 1.6, clean build    GDS, sign-off       +15.0    0        +7.96  
 r41    Release 1.6, release runs   GDS, sign-off       +15.0    0        +7.96     1         0      11,185
 r42    Core reset mends, trial     GDS, slack          +76.7    0        +7.95     n/r       0      11,603
 r43    Release 1.7, clean build    GDS, sign-off       +76.7    0        +7.95     n/r       0      11,175
+r44    Release 1.7, CI             placement (CI)      n/r      n/r      n/r       n/r       n/r    n/r
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
