@@ -673,13 +673,15 @@ bb86357    1.5      alone, without the ECO's design and bench (mutants 1,091 s) 
                                                                                            (1,097 s)
 b711874    1.6      alone, the bench with its run of clip cases (mutants 1,257 s)          21.1 min        r41
                                                                                            (1,264 s)
+b711874    1.6      alone, on the present machine (mutants 2,152 s)                        36.0 min        r44
+                                                                                           (2,162 s)
 889478b    1.7      alone, the bench with the runs ``reset_handshake`` and                 38.1 min        r44
-                    ``reset_mask`` (mutants 2,269 s, cause not traced)                     (2,285 s)
+                    ``reset_mask`` (mutants 2,269 s)                                       (2,285 s)
 =========  =======  =====================================================================  ==============  ======
 
-Five runs alone were over the budget. After the run of 85e4295 the layout part ran beside the function checks
+Six runs alone were over the budget. After the run of 85e4295 the layout part ran beside the function checks
 (commit e000ea9). After the run of b1a73ca the mutants took every core, sharing them with the layout part for its
 first minutes. After the run of 015fdda the ECO's design and bench left ``make ci`` again and ran in
 ``make signoff`` with the rest of the ECO's sign-off (run r36). Since the clip cases joined the locked bench at
-commit 9cd197a, they run in the function checks. Releases 1.6 and 1.7 are over the budget, and neither cause
-was mended.
+commit 9cd197a, they run in the function checks. On the present machine release 1.6's CI takes 36.0 minutes
+against 21.1 on the earlier one, and release 1.7's new runs add about two minutes. CI's time is not mended.

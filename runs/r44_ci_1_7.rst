@@ -11,9 +11,24 @@ home folder, alone on the machine, passed in 38.1 minutes (2,285 s), against the
     PASS  mutants      2 of 2 items passed, 2269 s
     ci: passed
 
-The mutants took 2,269 s, where release 1.6's CI took 1,257 s for them (record r41). The bench's runs took 126 s
-in all against 119 s before the new runs ``reset_handshake`` and ``reset_mask``, so the new runs alone do not
-account for the rise in a plain way. In run r43 single mutant runs took up to 296 s (a ring bank mutant caught in
-``catchup``). The cause was not traced in this release, and CI's time stands as a listed miss in
+The mutants took 2,269 s, where release 1.6's CI took 1,257 s for them on the earlier machine (record r41). To
+separate the machine from the new runs, a fresh clone of b711874 (release 1.6) ran ``.ci/run`` alone on this
+machine right after, in the same way:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2152 s
+    ci: passed                                   (2,162 s, 36.0 minutes)
+
+============================  =====================  =====================
+figure                        b711874 (release 1.6)  889478b (release 1.7)
+============================  =====================  =====================
+coverage ended at             416 s                  540 s
+mutants ended at              2,152 s                2,269 s
+``.ci/run``                   2,162 s                2,285 s
+============================  =====================  =====================
+
+So this machine takes about 36 minutes for release 1.6's CI, against 21.1 on the earlier one, and release 1.7's
+runs ``reset_handshake`` and ``reset_mask`` add about two minutes (6%). CI's time stands as a listed miss in
 ``signoff/pending``. The layout part (flow through placement, equivalence, early sign-off, floorplan check)
-passed beside the function checks.
+passed beside the function checks in both runs.
