@@ -293,9 +293,9 @@ neither event starts with its packet's header. With the handshake in cycle 6, a 
 is taken at the edge that ends cycle -1 or earlier, when the restarting frame's word 0 is taken at the edge that
 ends cycle -3 or earlier, and when the ingest reset takes effect at the edge that ends cycle -2 or earlier.
 
-A capture takes the capture length and scales in effect in its handshake cycle. A delay table does not take
-effect from cycle 2 of a trigger's presentation to its handshake. It waits until the trigger is refused or its
-capture ends, so D_max and the capture use the same constants.
+A capture takes the capture length and scales in effect in its handshake cycle, a table that takes effect in that
+cycle included. A delay table does not take effect from cycle 3 of a trigger's presentation to its handshake. It
+waits until the trigger is refused or its capture ends, so D_max and the capture use the same constants.
 
 Capture
 -------
