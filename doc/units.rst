@@ -51,8 +51,11 @@ Which domain sees which other domain's reset:
 signal                 domain        source
 =====================  ============  ===================================================================
 ing_in_reset           core          ``ing_to_core``: ingest reset, seen in the core domain
-core_in_reset_ing      ing           ``ing_to_core``: core reset, stretched by one core cycle and sampled
-                                     by ``ing_clk``, which clears the pending inversion mask
+core_in_reset_ing      ing           ``ing_to_core``: core reset sampled by ``ing_clk``; an inversion
+                                     payload word taken at that edge is lost
+core_reset_seen_ing    ing           ``ing_to_core``: core reset, stretched by one core cycle and sampled
+                                     by ``ing_clk``; clears the inversion mask pending at that edge,
+                                     before the word taken at that edge applies
 out_in_reset           core          ``out_fifo``: output reset, seen in the core domain through sync_2ff
 core_in_reset_out      out           ``out_fifo``: core reset, seen in the output domain through sync_2ff
 =====================  ============  ===================================================================

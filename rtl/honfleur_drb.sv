@@ -39,6 +39,7 @@ module honfleur_drb (
   logic [1:0]   ing_item_set;
   logic [127:0] ing_item_data;
   logic         core_in_reset_ing;
+  logic         core_reset_seen_ing;
 
   logic         item_valid;
   logic [2:0]   item_kind;
@@ -142,7 +143,8 @@ module honfleur_drb (
     .scan_en           (scan_en),
     .ing_valid         (ing_valid),
     .ing_data          (ing_data),
-    .core_in_reset_ing (core_in_reset_ing),
+    .core_in_reset_ing   (core_in_reset_ing),
+    .core_reset_seen_ing (core_reset_seen_ing),
     .ing_item_valid    (ing_item_valid),
     .ing_item_kind     (ing_item_kind),
     .ing_item_sample   (ing_item_sample),
@@ -165,7 +167,8 @@ module honfleur_drb (
     .ing_item_index    (ing_item_index),
     .ing_item_set      (ing_item_set),
     .ing_item_data     (ing_item_data),
-    .core_in_reset_ing (core_in_reset_ing),
+    .core_in_reset_ing   (core_in_reset_ing),
+    .core_reset_seen_ing (core_reset_seen_ing),
     .item_valid        (item_valid),
     .item_kind         (item_kind),
     .item_sample       (item_sample),

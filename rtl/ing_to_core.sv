@@ -13,6 +13,7 @@ module ing_to_core (
   input  logic [1:0]   ing_item_set,
   input  logic [127:0] ing_item_data,
   output logic         core_in_reset_ing,
+  output logic         core_reset_seen_ing,
 
   output logic         item_valid,
   output logic [2:0]   item_kind,
@@ -44,7 +45,7 @@ module ing_to_core (
   // ingest side clocks
   clock_gate u_ing_unit_gate (
     .clk         (ing_clk),
-    .enable      (load | ing_rst | reset_seen | core_reset_level | core_in_reset_ing),
+    .enable      (load | ing_rst | reset_seen | core_reset_level | core_reset_seen_ing),
     .test_enable (scan_en),
     .gclk        (ing_unit_clk)
   );
@@ -83,7 +84,13 @@ module ing_to_core (
   // side can drop exactly the toggle change that the reset causes
   always_ff @(posedge ing_unit_clk) begin
     reset_seen <= ing_rst;
-    core_in_reset_ing <= core_reset_level;
+  end
+
+  // core reset as the ingest side sees it at each edge: in reset in the core cycle that the edge
+  // ends, and in reset in that cycle or the one before it
+  always_ff @(posedge ing_unit_clk) begin
+    core_in_reset_ing <= core_rst;
+    core_reset_seen_ing <= core_reset_level;
   end
 
   // holding registers

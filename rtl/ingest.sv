@@ -8,6 +8,7 @@ module ingest
   input  logic         ing_valid,
   input  logic [31:0]  ing_data,
   input  logic         core_in_reset_ing,
+  input  logic         core_reset_seen_ing,
 
   output logic         ing_item_valid,
   output logic [2:0]   ing_item_kind,
@@ -45,6 +46,7 @@ module ingest
   logic [23:0] argument;
   logic [95:0] tap_words;
   logic [38:0] mask;
+  logic [38:0] mask_now;
 
   // clocks
   logic unit_clk;
@@ -203,7 +205,7 @@ module ingest
 
   assign ring_word = payload_applied && (packet_type == PACKET_DATA);
   assign invert_word = payload_applied && (packet_type == PACKET_INVERT);
-  assign mask_update = ing_rst || core_in_reset_ing || ring_word || invert_word;
+  assign mask_update = ing_rst || core_reset_seen_ing || ring_word || invert_word;
 
   clock_gate u_mask_gate (
     .clk         (ing_clk),
@@ -212,13 +214,17 @@ module ingest
     .gclk        (mask_clk)
   );
 
+  // A core reset seen at the last edge empties the pending mask before the word taken at that
+  // edge applies, and that word is lost only if the core was in reset when it was taken.
+  assign mask_now = core_reset_seen_ing ? 39'd0 : mask;
+
   // Masks of two inversion packets with no ring word between them add up,
   // because each applies to that same next word.
   always_ff @(posedge mask_clk) begin
-    if (ing_rst || core_in_reset_ing || ring_word) begin
+    if (ing_rst || core_in_reset_ing || ring_word || !invert_word) begin
       mask <= 39'd0;
     end else begin
-      mask <= mask ^ {argument[6:0], word};
+      mask <= mask_now ^ {argument[6:0], word};
     end
   end
 
@@ -244,7 +250,7 @@ module ingest
         PACKET_DATA: begin
           ing_item_valid = 1'b1;
           ing_item_kind = KIND_RING;
-          ing_item_data = {89'd0, secded_encode(word) ^ mask};
+          ing_item_data = {89'd0, secded_encode(word) ^ mask_now};
         end
         PACKET_TAP: begin
           ing_item_valid = (position[1:0] == 2'd3);
