@@ -75,7 +75,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_ing",
-      "+test=reset_core,reset_handshake,reset_mask",
+      "+test=reset_core,reset_handshake,reset_mask,reset_mask_payload,reset_mask_first_word",
       "+test=reset_out",
       "+test=credit_race",
       "+test=reset_load,load_cut,reset_rewind",

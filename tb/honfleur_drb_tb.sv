@@ -166,12 +166,30 @@ module honfleur_drb_tb;
 
   logic ing_reset_at_edge = 1;
 
+  // ingest words held back from the model up to core cycle model_hold_until, then given to it in order
+  longint model_hold_until = -1;
+  bit [31:0] held_words[$];
+
+  // words taken while a test watches, with the core cycle that each ing_clk edge ends
+  bit watch_words = 0;
+  longint watched_at[$];
+  bit [31:0] watched_word[$];
+
   always @(posedge ing_clk) begin
     ing_reset_at_edge <= !ing_sync2;
     if (!ing_sync2 && !ing_reset_at_edge)
       model.ingest_reset(core_cycle);
-    if (ing_sync2 && ing_valid)
+    if (core_cycle > model_hold_until)
+      while (held_words.size() > 0)
+        model.ingest_word(core_cycle, held_words.pop_front());
+    if (ing_sync2 && ing_valid && core_cycle <= model_hold_until)
+      held_words.push_back(ing_data);
+    else if (ing_sync2 && ing_valid)
       model.ingest_word(core_cycle, ing_data);
+    if (watch_words && ing_sync2 && ing_valid) begin
+      watched_at.push_back(core_cycle);
+      watched_word.push_back(ing_data);
+    end
     ing_sync1 <= ing_rst_n;
     ing_sync2 <= ing_sync1;
   end
@@ -1826,6 +1844,137 @@ module honfleur_drb_tb;
     trailer_counts(cap, 2, "capture over a frame under the mask");
   endtask
 
+  // An inversion packet whose header is taken inside a core reset of about 64 cycles. Its payload word is taken at
+  // the ing_clk edge that ends the last cycle of the reset, which loses the packet, or one of the first four cycles
+  // after it, and then the mask must reach word 0 of the next frame. The reset's length sets the offset.
+  task automatic run_reset_mask_payload();
+    honfleur_drb_capture cap;
+    bit [23:0] first;
+    bit [31:0] inversion_header;
+    string why;
+    string outcomes;
+
+    start_up();
+    next_sample = 24'h5A0000;
+    inversion_header = header(5, 24'd0);
+    outcomes = "";
+    for (int offset = -1; offset <= 3; offset++) begin
+      longint from;
+      longint to;
+      bit applies;
+
+      applies = offset >= 0;
+      if (applies)
+        why = $sformatf("inversion payload taken in cycle %0d after a core reset", offset + 1);
+      else
+        why = "inversion payload taken in the last cycle of a core reset";
+      send_frames(4, 33, 1);
+      ing_idle(10);
+      if (model.mask_pending)
+        report_error($sformatf("%s: bench: a mask is pending before the packet", why));
+
+      // header 24 cycles into the reset and payload 40 cycles later, at edges that end cycles 4n
+      @(negedge core_clk);
+      while (core_cycle % 4 != 1)
+        @(negedge core_clk);
+      from = core_cycle + 11;
+      to = from + 64 - offset;
+      watched_at.delete();
+      watched_word.delete();
+      watch_words = 1;
+      fork
+        core_reset_window(from, to);
+        begin
+          ing_idle(8);
+          ing_word(inversion_header);
+          ing_idle(9);
+          ing_word(32'h00000208);
+          ing_idle(1);
+        end
+      join
+      watch_words = 0;
+
+      if (watched_at.size() != 2 || watched_word[0] != inversion_header || watched_word[1] != 32'h00000208)
+        report_error($sformatf("%s: bench: %0d words taken around the core reset", why, watched_at.size()));
+      else if (watched_at[0] < model.core_reset_at || watched_at[0] >= model.core_reset_end_at ||
+               watched_at[1] != model.core_reset_end_at + offset)
+        report_error($sformatf("%s: bench: header taken in cycle %0d, payload in cycle %0d, reset in cycles %0d to %0d",
+                               why, watched_at[0], watched_at[1], model.core_reset_at, model.core_reset_end_at - 1));
+      if (model.mask_pending != applies)
+        report_error($sformatf("%s: bench: model mask pending %0d, wanted %0d", why, model.mask_pending, applies));
+
+      load_set(0, 600);
+      send_length(1);
+      first = next_sample + 24'd64;
+      next_sample = first;
+      send_frames(30, 33, 1);
+      ing_idle(20);
+      start_capture(trigger_word(first + 24'd15, 16'd0, 0, 8'(8'h51 + offset)), why, cap);
+      wait_capture(cap, 20000);
+      capture_status(cap, 0, why);
+      trailer_counts(cap, applies ? 2 : 0, why);
+      if (applies)
+        outcomes = {outcomes, $sformatf(" %0d after: %0d,", offset + 1, last_trailer[21:10])};
+      else
+        outcomes = {outcomes, $sformatf(" last in reset: %0d,", last_trailer[21:10])};
+    end
+    $display("inversion payload by the cycle of its edge, and uncorrectable words:%s", outcomes);
+  endtask
+
+  // A two-bit mask pending over a core reset of three cycles that lies between two ing_clk edges. The next frame's
+  // header is taken at the edge before the reset and its word 0 at the edge after it, so the reset clears the mask
+  // and word 0 is stored as sent.
+  task automatic run_reset_mask_first_word();
+    honfleur_drb_capture cap;
+    bit [23:0] first;
+    string why;
+
+    why = "capture over a frame whose word 0 is taken in the first cycle after a short core reset";
+    start_up();
+    next_sample = 24'h5B0000;
+    send_frames(4, 33, 1);
+    send_inversion((39'h1 << 3) | (39'h1 << 9));
+    ing_idle(30);
+    if (!model.mask_pending)
+      report_error("bench: no inversion mask pending before the core reset");
+
+    // The model takes ring words only well clear of the end of a core reset, so the frame's header and first words
+    // reach it 40 cycles after that end. The frame keeps its words, since none of its payload is taken in the reset.
+    first = next_sample + 24'd64;
+    watched_at.delete();
+    watched_word.delete();
+    watch_words = 1;
+    fork
+      aligned_core_reset(0);
+      begin
+        @(posedge ing_clk);
+        @(negedge core_clk);
+        model_hold_until = core_cycle + 11 + longint'(model.latency);
+        ing_idle(1);
+        send_frame(first, 1);
+        ing_idle(1);
+      end
+    join
+    watch_words = 0;
+
+    if (watched_at.size() != 33 || watched_word[0] != header(0, first))
+      report_error($sformatf("bench: %0d words taken around the core reset", watched_at.size()));
+    else if (watched_at[0] != model.core_reset_at - 1 || watched_at[1] != model.core_reset_end_at)
+      report_error($sformatf("bench: frame header taken in cycle %0d, word 0 in cycle %0d, reset in cycles %0d to %0d",
+                             watched_at[0], watched_at[1], model.core_reset_at, model.core_reset_end_at - 1));
+    if (model.mask_pending || held_words.size() != 0)
+      report_error("bench: the model still holds the mask or the frame's words");
+
+    send_frames(29, 33, 1);
+    load_set(0, 600);
+    send_length(1);
+    ing_idle(20);
+    start_capture(trigger_word(first + 24'd15, 16'd0, 0, 8'h5B), why, cap);
+    wait_capture(cap, 20000);
+    capture_status(cap, 0, why);
+    trailer_counts(cap, 0, why);
+  endtask
+
   // window restarts mid-capture
   task automatic run_restart();
     honfleur_drb_capture cap;
@@ -2799,6 +2948,8 @@ module honfleur_drb_tb;
       "reset_rewind": run_reset_rewind();
       "reset_handshake": run_reset_handshake();
       "reset_mask": run_reset_mask();
+      "reset_mask_payload": run_reset_mask_payload();
+      "reset_mask_first_word": run_reset_mask_first_word();
       "reload": run_reload();
       "restart": run_restart();
       "catchup": run_catchup();
