@@ -8,6 +8,7 @@ release first and then the ECO.
 =======  =======  =====================================  ===========================================  ==========
 release  commit   output of the requantizer              rebuilt by                                   records
 =======  =======  =====================================  ===========================================  ==========
+1.8      ee6f4c5  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r45     
 1.7      d487d8a  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r42 to r44
 1.6      720d744  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r38 to r41
 1.5      dc085d8  half to even, clip [-127, 127] by ECO  ``make signoff`` (builds 1.4, then the ECO)  r33 to r37
@@ -26,6 +27,60 @@ with its record.
 Each release's table sets its figures beside those of the release before, and each column names the run that
 gave it. Timing and clock figures are from the sign-off's extraction at each corner. Paths through the SRAMs rest
 on their typical-only views and are estimates, and so does the power.
+
+Release 1.8
+-----------
+
+Release 1.8 is commit ee6f4c5. It mends a fault of release 1.7's core reset mend and lays the block out again
+from the changed RTL, with release 1.7's flow, constraints and configurations:
+
+- The ingest side cleared the pending inversion mask one ingest cycle after every ``ing_clk`` edge that saw the
+  core reset stretched by one core cycle, so that the first edge after a reset, which sees the stretch alone,
+  lost an inversion payload word taken there, and a ring word taken there after a reset of the minimum length
+  still took the mask pending before it. The ingest side now samples the core reset both as it is, under which
+  a word taken is lost, and stretched, which empties the pending mask before the word taken at that edge
+  applies.
+
+The bench's runs ``reset_mask_payload`` and ``reset_mask_first_word`` fail on release 1.7's RTL and pass on this
+one at both grades, ``reset_mask`` and ``reset_handshake`` still pass, and the release fault
+``core_reset_not_stretched``, brought up to the changed file, still fails ``reset_mask`` (record r45). Function,
+ports, outline rule and flow are otherwise release 1.7's.
+
+Run r45, a fresh clone laid out at 7b50e82 (21 minutes of flow) and moved to ee6f4c5, which changes only the
+testbench, so no stage was redone, then built with ``make signoff SIGNOFF_FLAGS=--record FIGURES_RUN=r45`` in
+156 minutes, gave SIGNOFF PASS under both configurations (28 checks each), the hand-off netlist proved equal to
+the RTL, the hand-off set of four modes at three corners written and read back, and every own check passed at
+both grades. ``runs/signoff.csv`` holds both configurations' figures. No release run (``--release``) of this layout had
+ended when this was written.
+
+Release 1.7 and release 1.8 at each grade, the sign-off's figures on its extraction, clock and scan figures from
+the own checks:
+
+==============================================  ==========================  ==========================  ==========================
+figure                                          1.7, both grades (run r43)  1.8, 1.125 GHz (run r45)    1.8, 1.25 GHz (run r45)
+==============================================  ==========================  ==========================  ==========================
+setup, func, SS / TT / FF (1.125 GHz)           +162.9 / +223.2 / +250.4    +137.6 / +223.7 / +254.5    n/a
+setup, func, SS / TT / FF (1.25 GHz)            +76.7 / +137.0 / +164.2     n/a                         +51.4 / +137.5 / +168.3
+setup, shift, SS (1.125 / 1.25 GHz)             +821.7 / +732.8             +827.1                      +738.2
+hold, both modes, SS / TT / FF                  +16.1 / +11.9 / +7.95 ps    +20.9 / +13.6 / +7.94 ps    +20.9 / +13.6 / +7.94 ps
+output setup of ``trig_accept``, SS             +200.5 / +114.3 ps          +177.9 ps                   +91.7 ps
+hold buffers and delay cells                    1,212 (0.75%)               1,721 (1.08%)               1,721 (1.08%)
+SLVT share of instances                         17.64%                      15.60%                      15.60%
+standard-cell area, routed                      11,175 um2                  11,288 um2                  11,288 um2
+power on the workload (TT), 1.125 / 1.25 GHz    101.27 / 112.33 mW          101.25 mW                   112.30 mW
+static IR drop, VDD / VSS, 1.125 GHz            1.42 / 1.54%                1.52 / 1.49%                n/a
+static IR drop, VDD / VSS, 1.25 GHz             1.58 / 1.71%                n/a                         1.69 / 1.66%
+skew at the crossing registers, SS / TT / FF    18.3 / 15.9 / 14.6 ps       20.4 / 20.3 / 22.2 ps       the same layout
+core_clk skew and insertion, SS                 41.9, 268.2 ps              37.1, 304.0 ps              the same layout
+die area                                        85,660 um2                  85,744 um2                  85,744 um2
+``make signoff``, fresh clone                   158 minutes                 21 + 156 minutes            the same run
+==============================================  ==========================  ==========================  ==========================
+
+The tightest path at 1.25 GHz now runs from ``u_ing_to_core``'s item index to the clock gate of ``u_rewind``'s
+staging registers, +51.4 ps, and no longer ends at a tap macro. The stages after routing took 23.5 ps from the
+worst setup on the flow's view (+74.9 to +51.4 ps), against 3.7 ps in release 1.7; synthesis gave 834 more cells,
+the clock tree's insertion rose by 36 ps at SS and the hold cells by 509. None of these was traced to its cause.
+Each configuration's sign-off took about 75 minutes, with the mutants (4,436 s and 4,220 s) ending last.
 
 Release 1.7
 -----------
@@ -645,6 +700,11 @@ d487d8a    ``trig_ready``, ``trig_accept`` gated with ``core_rst``     the bench
            ``core_rst`` stretched by one core cycle                    ``reset_mask``, which fail
            (``rtl/ing_to_core.sv``)                                    on the RTL before (record
                                                                        r42)
+7b50e82    the ingest side samples ``core_rst`` both as it is and      the bench runs                1.8
+           stretched, and a core reset seen at an ``ing_clk`` edge     ``reset_mask_payload`` and
+           empties the pending inversion mask before the word taken    ``reset_mask_first_word``,
+           there applies (``rtl/ing_to_core.sv``, ``rtl/ingest.sv``)   which fail on the RTL before
+                                                                       (record r45)
 =========  ==========================================================  ============================  =============
 
 CI run time

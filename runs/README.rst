@@ -4,7 +4,7 @@ Runs
 Each row is a run of the flow that decided something. Slacks are at the slow corner (SS), in ps, for
 ``core_clk`` unless the record says otherwise. Before the clock tree they use ideal clocks and estimated wires.
 Area is standard-cell area without macros: the sign-off's figure for a whole sign-off, and the flow's own count,
-which takes in more cells, for trials. The trials of record r38 and runs r39 to r43 are timed at 800 ps (the 1.25 GHz
+which takes in more cells, for trials. The trials of record r38 and runs r39 to r45 are timed at 800 ps (the 1.25 GHz
 grade) under that grade's sign-off configuration; the trials' DRC column counts the router's markers. A figure that the record
 does not give is marked n/r. The trials of
 record r13 (t12a to t12r) give, where they reached the sign-off's slack check ("GDS, slack"), that check's
@@ -97,4 +97,5 @@ r41    Release 1.6, release runs   GDS, sign-off       +15.0    0        +7.96  
 r42    Core reset mends, trial     GDS, slack          +76.7    0        +7.95     n/r       0      11,603
 r43    Release 1.7, clean build    GDS, sign-off       +76.7    0        +7.95     n/r       0      11,175
 r44    Release 1.7, CI             placement (CI)      n/r      n/r      n/r       n/r       n/r    n/r
+r45    Release 1.8, clean build    GDS, sign-off       +51.4    0        +7.94     1         0      11,288
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========
