@@ -8,7 +8,7 @@ release first and then the ECO.
 =======  =======  =====================================  ===========================================  ==========
 release  commit   output of the requantizer              rebuilt by                                   records
 =======  =======  =====================================  ===========================================  ==========
-1.8      ee6f4c5  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r45     
+1.8      ee6f4c5  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r45, r46
 1.7      d487d8a  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r42 to r44
 1.6      720d744  half to even, clip [-127, 127]         ``make signoff`` (both grades)               r38 to r41
 1.5      dc085d8  half to even, clip [-127, 127] by ECO  ``make signoff`` (builds 1.4, then the ECO)  r33 to r37
@@ -50,8 +50,9 @@ Run r45, a fresh clone laid out at 7b50e82 (21 minutes of flow) and moved to ee6
 testbench, so no stage was redone, then built with ``make signoff SIGNOFF_FLAGS=--record FIGURES_RUN=r45`` in
 156 minutes, gave SIGNOFF PASS under both configurations (28 checks each), the hand-off netlist proved equal to
 the RTL, the hand-off set of four modes at three corners written and read back, and every own check passed at
-both grades. ``runs/signoff.csv`` holds both configurations' figures. No release run (``--release``) of this layout had
-ended when this was written.
+both grades. ``runs/signoff.csv`` holds both configurations' figures. The release run (``--release``) of the 1.125 GHz
+configuration on this layout passed, 30 checks, with all 25 release faults caught (record r46); that of the 1.25
+GHz configuration had not ended when this was written.
 
 Release 1.7 and release 1.8 at each grade, the sign-off's figures on its extraction, clock and scan figures from
 the own checks:
