@@ -50,9 +50,8 @@ Run r45, a fresh clone laid out at 7b50e82 (21 minutes of flow) and moved to ee6
 testbench, so no stage was redone, then built with ``make signoff SIGNOFF_FLAGS=--record FIGURES_RUN=r45`` in
 156 minutes, gave SIGNOFF PASS under both configurations (28 checks each), the hand-off netlist proved equal to
 the RTL, the hand-off set of four modes at three corners written and read back, and every own check passed at
-both grades. ``runs/signoff.csv`` holds both configurations' figures. The release run (``--release``) of the 1.125 GHz
-configuration on this layout passed, 30 checks, with all 25 release faults caught (record r46); that of the 1.25
-GHz configuration had not ended when this was written.
+both grades. ``runs/signoff.csv`` holds both configurations' figures. The release runs (``--release``) of both
+configurations on this layout passed, 30 checks each, with all 25 release faults caught (record r46).
 
 Release 1.7 and release 1.8 at each grade, the sign-off's figures on its extraction, clock and scan figures from
 the own checks:

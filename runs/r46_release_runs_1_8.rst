@@ -28,4 +28,16 @@ the core reset mends failed the reset line in the runs they were written for: ``
 ``reset_handshake``, and ``core_reset_not_stretched``, regenerated for the changed file, in ``reset_mask`` and
 ``reset_mask_first_word``.
 
-The 1.25 GHz configuration's release run started when the first ended; it had not ended when this was written.
+The 1.25 GHz configuration passed in 93 minutes, the faults taking 1429 s and the mutants 4,103 s, with every
+release fault caught in the same way:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 4103 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       25 of 25 items passed, 1429 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS honfleur_drb_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The sign-off does not allow ``--record`` and ``--release`` in one run, so the release runs are second runs on the
+same layout.
