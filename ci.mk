@@ -1,5 +1,6 @@
-# continuous integration: the function checks, the flow through placement, equivalence of the placed
-# netlist with the RTL, early sign-off on the placed layout and the floorplan targets
+# continuous integration: the function checks, the testbench of delay constants over the whole range, the flow
+# through placement, equivalence of the placed netlist with the RTL, early sign-off on the placed layout and the
+# floorplan targets
 CI_OUT ?= build/signoff/ci
 
 .PHONY: ci ci-function ci-layout ci-equivalence
@@ -13,7 +14,7 @@ ci:
 	@echo "ci: passed"
 
 ci-layout:
-	$(MAKE) -j1 place ci-flow ci-equivalence early check-floorplan
+	$(MAKE) -j1 own-delay-range place ci-flow ci-equivalence early check-floorplan
 
 CI_CORES ?= $(shell nproc)
 

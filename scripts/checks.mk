@@ -57,7 +57,8 @@ own_prepare = case "$(1)" in $(OWN_DIR)/layout/*) \
 FORCE:
 
 .PHONY: own-checks own-hold-share own-slvt-share own-scan-balance own-clock-tree own-scan-shift \
-        own-scan-order own-x-rtl own-x-synth own-x-layout own-spare-cells own-cell-models own-netlist own-case
+        own-scan-order own-x-rtl own-x-synth own-x-layout own-spare-cells own-cell-models own-netlist own-case \
+        own-delay-range
 
 # every own check on what exists, each run to its end, failing if any failed
 own-checks:
@@ -189,6 +190,18 @@ own-x-layout: $(OWN_CELLS) $(if $(OWN_LAYOUT),$(OWN_NETLIST))
 	@$(call four_state_sim,honfleur_drb_reset_x_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) \
 	  scripts/reset_x_tb.sv +target=$(basename $(notdir $(OWN_LAYOUT)))) > $(OWN_DIR)/x/layout.log 2>&1; \
 	  rc=$$?; $(call own_verdict,$(OWN_DIR)/x/layout.log,$$rc)
+
+# Start offsets with delay constants over the whole 16-bit range, on the RTL in four states at the period of
+# the design's first clock. The RTL's clock gates and lockup latches take the cell models, as in own-x-rtl.
+OWN_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(OWN_DESIGN)"))["clocks"][0]["period_ns"])')
+OWN_DELAY_BENCH = tb/honfleur_drb_capture.sv tb/honfleur_drb_model.sv tb/honfleur_drb_delay_tb.sv
+
+own-delay-range: $(OWN_CELLS)
+	@mkdir -p $(OWN_DIR)/delay
+	@$(call own_simulator_check,delay_range)
+	@$(call four_state_sim,honfleur_drb_delay_tb,$(OWN_THREADS),$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL_FILES) \
+	  $(OWN_DELAY_BENCH) +test=delay_range +period_ns=$(OWN_PERIOD_NS)) > $(OWN_DIR)/delay/rtl.log 2>&1; \
+	  rc=$$?; $(call own_verdict,$(OWN_DIR)/delay/rtl.log,$$rc)
 
 # A damaged layout for a fault of the sign-off, which plants it in its own copy of the project:
 # tests/cases/CASE.tcl reads OWN_CASE_DEF and writes a damaged copy that takes its place. The layout

@@ -57,6 +57,13 @@ model = ["tb/macros/fakeram7_2048x39.v"]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
+# delay constants over the whole 16-bit range, which the main testbench's tables never reach
+[[extra_bench]]
+top = "honfleur_drb_delay_tb"
+files = ["tb/macros/fakeram7_2048x39.v", "tb/macros/fakeram_256x128.v", "tb/honfleur_drb_capture.sv",
+         "tb/honfleur_drb_model.sv", "tb/honfleur_drb_delay_tb.sv"]
+plusargs = ["+test=delay_range"]
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -335,6 +342,15 @@ release = true
 name = "requantizer_clip_high_rail_0x7e"
 patch = "tests/cases/requantizer_clip_high_rail_0x7e.patch"
 fails = "bench"
+release = true
+
+# A bug planted in the start offsets' multiplier, which the testbench of delay constants over the whole range must
+# catch. The sign-off's bench check runs only the main testbench, whose locked tables stay below 6,000.
+[[fault]]
+name = "rewind_tree_row_dropped"
+patch = "tests/cases/rewind_tree_row_dropped.patch"
+command = "make own-delay-range OWN_DIR=build/own_fault OWN_DESIGN=$design"
+says = "delay_range FAIL"
 release = true
 
 # own checks, each on a copy of the layout, netlist or RTL damaged by a script in tests/cases
