@@ -28,6 +28,37 @@ Each release's table sets its figures beside those of the release before, and ea
 gave it. Timing and clock figures are from the sign-off's extraction at each corner. Paths through the SRAMs rest
 on their typical-only views and are estimates, and so does the power.
 
+After release 1.8
+-----------------
+
+Commit 227e305 adds a testbench of delay constants over the whole 16-bit range, ``tb/honfleur_drb_delay_tb.sv``.
+It changes no RTL, constraint, flow or configuration of the layout, so the layout is release 1.8's.
+
+The main testbench meets delay constants of 12,800 and above only in its workload run, at a DM of 128, a power of
+two. A planted fault that drops the fourth row of level 4 of the start offsets' carry-save tree
+(``tests/cases/rewind_tree_row_dropped.patch``) changes D_c for about 42% of all pairs with DM below 1,024, but
+for none with K_c below 12,800 or a DM that is a power of two, so it passed every run of the main testbench. The
+main testbench is locked and can't take a new run, so the new testbench drives the same ports on its own, with the
+locked model and capture classes checking every output word. Channel c takes K_c with c mod 16 in bits 15:12 and
+0x555 x (c / 16) in bits 11:0, so that K_max is 65535, and captures of two output steps at DM 3, 31, 127, 255 and
+447 each sit on the upper edge of the accept window, with a trigger one sample past it refused first. DM 447 is
+the largest whose D_max (446) fits the ring at that K_max.
+
+The testbench runs in CI (``make own-delay-range``, on the RTL in four states), in the sign-off's coverage and
+mutants as an extra testbench (not at a release), and as the command of the release fault
+``rewind_tree_row_dropped``, since the sign-off's bench check runs the main testbench alone. On the RTL it passes
+at both grades. With the fault it fails at every DM, on 8, 39, 40, 40 and 40 of the 64 channels, the channels that
+a model of the tree gives, in the four-state simulator and in the sign-off's simulator (record r47).
+
+Run r47, a fresh clone laid out at dc3f197 (release 1.8's RTL, flow and configurations) and moved to 227e305,
+which changes no input of the layout's stages, gave the figures of run r45 again. Its release runs passed under
+both configurations, 30 checks each, with all 26 release faults caught (``rewind_tree_row_dropped`` among them)
+and the record check at 16 of 16, in 45 and 42 minutes on this machine. ``runs/signoff.csv`` is unchanged.
+
+The new testbench takes one tap set, the reset scale, two output steps and the upper edge of the accept window,
+with no ingest traffic during its captures, and no DM above 447 meets a high constant. The README lists these
+with the open items.
+
 Release 1.8
 -----------
 

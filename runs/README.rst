@@ -99,4 +99,5 @@ r43    Release 1.7, clean build    GDS, sign-off       +76.7    0        +7.95  
 r44    Release 1.7, CI             placement (CI)      n/r      n/r      n/r       n/r       n/r    n/r
 r45    Release 1.8, clean build    GDS, sign-off       +51.4    0        +7.94     1         0      11,288
 r46    Release 1.8, release runs   GDS, sign-off       +51.4    0        +7.94     1         0      11,288
+r47    Delay range, release runs   GDS, sign-off       +51.4    0        +7.94     1         0      11,288
 =====  ==========================  ==================  =======  =======  ========  ========  =====  ==========

@@ -345,7 +345,8 @@ fails = "bench"
 release = true
 
 # A bug planted in the start offsets' multiplier, which the testbench of delay constants over the whole range must
-# catch. The sign-off's bench check runs only the main testbench, whose locked tables stay below 6,000.
+# catch. The sign-off's bench check runs only the main testbench, which meets constants of 12,800 and above only
+# at DM 128.
 [[fault]]
 name = "rewind_tree_row_dropped"
 patch = "tests/cases/rewind_tree_row_dropped.patch"
