@@ -95,6 +95,24 @@ The figures above equal run r45's, and the record check passed with 16 of 16. Th
 survivor is still the equivalent one in the clear of ``factor_valid``. This machine ran them in about half the
 time of record r46 (84 and 93 minutes), and the flow in 9.2 minutes against 21.1.
 
+CI
+--
+
+After the release runs, a fresh clone of 227e305 ran ``.ci/run`` alone on the machine and passed in 19.2 minutes
+(1,154 s with the package installs), under the budget of 20, with the mutants taking 1,146 s:
+
+::
+
+    delay_range PASS data of 5 captures match the model, K_c 0 to 65535
+    PASS  bench        17 of 17 items passed, 306 s
+    PASS  coverage     3 of 3 items passed, 337 s
+    PASS  mutants      2 of 2 items passed, 1146 s
+    ci: passed
+
+Record r44 timed release 1.7's CI at 38.1 minutes on the machine that ran the flow of run r45 in 21.1 minutes.
+This one ran the same flow in 9.2, so the two CI times say little about each other, and the row ``ci_time`` of
+``signoff/pending`` stays open with the margin under a minute.
+
 Weaknesses
 ----------
 
@@ -104,4 +122,4 @@ takes one tap set, the reset scale, two output steps and the upper edge of the a
 ingest traffic during its captures. Under the fault the first capture already fails, so the later ones only add
 cases. The standalone ``make handoff`` of a fresh clone stopped once because ``build/signoff`` did not exist for
 its extraction's log, and went on after that folder was made by hand. ``make mutant-compare`` stops before its
-runs, since its simulation lacks the lockup latch's cell model. Neither was mended. CI of 227e305 was not timed.
+runs, since its simulation lacks the lockup latch's cell model. Neither was mended.
